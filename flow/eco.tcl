@@ -50,9 +50,12 @@ set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_design -slew_margin 25 -max_utilization [expr {100 * $max_utilization}]
 set repair_iterations 200
-repair_timing -setup -repair_tns 100 -max_iterations $repair_iterations \
+# Sign-off extracts the wires with its own rules, so the ECO keeps a margin on both checks: 5 ps of
+# setup, and 15 ps of hold, since run 11's sign-off read hold 5 to 6 ps worse than the flow's 10 ps
+# margin at global route left.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $repair_iterations \
   -max_utilization [expr {100 * $max_utilization}]
-set hold_margin 10
+set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize the new and resized cells only. Every other cell is locked, so that its wires stay valid.
