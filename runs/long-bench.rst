@@ -5,9 +5,9 @@ The sign-off bench keeps its runs within its time-out, so the runs below go thro
 and ``make bench_probe`` (``scripts/checks.mk``) instead of CI. ``scripts/bench_long.sh`` builds the
 bench with Verilator from the lists in ``design.json`` with the switches of the sign-off bench check, runs
 each plusargs entry and judges it by its last line, as the check does. ``make bench_probe`` builds the
-wrapper ``band_aligner_probe_tb``, which puts probes on the fit FIFO inside the design. The sign-off bench
-must not reach inside the design, and its gate-level runs have no such names, so these probes stay out
-of ``design.json``.
+wrapper ``band_aligner_probe_tb``, which puts probes on the fit FIFO and the saturated-beat counter inside
+the design. The sign-off bench must not reach inside the design, and its gate-level runs have no such
+names, so these probes stay out of ``design.json``.
 
 Runs
 ----
@@ -58,6 +58,13 @@ Runs
      - pass
      - every aim observed: rst_spec_n fell in the cycle after the FIFO took words 0, 1, 200, 511 and the
        status word 512, rst_fit_n in the cycle after the solver took them
+   * - ``make bench_probe`` (``+test=saturated_high``)
+     - pass
+     - SATURATIONS read 0x3FFFFF00 after the load and 0x40000100 after one period of 512 saturated beats,
+       as expected. 62 µs simulated in under 1 s
+   * - ``make saturated_high_fails``
+     - fails, as it must
+     - SATURATIONS read 0x00000100 against 0x40000100
    * - ``make bench_probe_fails``
      - fails, as it must
      - with the aims timed from the rates, the probes see rst_spec_n fall at words 0, 1, 203, 507 and 512
@@ -69,6 +76,12 @@ The first run of ``handoff_sweep`` failed at seven rst_spec_n points with no new
 the first result after a clk_spec reset may only confirm the resent set and a settled loop sends the set
 that it already has. The cut now moves the band errors and runs periods until a different set waits,
 and the run above is the one after that change.
+
+Counting SATURATIONS up to bit 30 would take at least 2^28 clk_spec cycles (0.24 s of simulated time),
+since at most four beats saturate in a cycle. In ``saturated_high`` the probe wrapper therefore loads the
+counter with 0x3FFFFF00 between clk_spec edges. A k = 8 period of constant −2048 beats at shift 0 then
+saturates every bin in its last frame, and the count crosses bit 30 through the ports. On the copy of
+``saturated_high_fails``, whose sum has bit 30 stuck at 0, the same run reads 0x00000100 and fails.
 
 Swap pairing after resets
 -------------------------

@@ -8,7 +8,8 @@ SCAN_REPORT ?= build/flow/reports/scan_chains.txt
 CHECK_THREADS ?= 2
 
 .PHONY: checks four_state occ_capture scan_shift four_state_fails occ_capture_fails scan_shift_fails \
-  occ_timed occ_timed_fails bench_long bench_probe bench_long_fails bench_probe_fails power_ratio_fails
+  occ_timed occ_timed_fails bench_long bench_probe bench_long_fails bench_probe_fails saturated_high_fails \
+  power_ratio_fails
 
 checks: four_state occ_capture scan_shift
 
@@ -118,7 +119,8 @@ bench_long: bench_probe
 # must not reach.
 PROBE := BENCH_TOP=band_aligner_probe_tb BENCH_EXTRA_FILES=tb/band_aligner_probe_tb.sv
 bench_probe:
-	$(PROBE) BENCH_JOBS=$(BENCH_JOBS) scripts/bench_long.sh $(CHECKS)/bench_probe "+test=reset_spec" "+test=reset_fit"
+	$(PROBE) BENCH_JOBS=$(BENCH_JOBS) scripts/bench_long.sh $(CHECKS)/bench_probe "+test=reset_spec" "+test=reset_fit" \
+	  "+test=saturated_high"
 
 # The probes must catch a reset that misses its word, as the aim from the converter and solver rates does.
 bench_probe_fails:
@@ -127,6 +129,20 @@ bench_probe_fails:
 	  echo "bench_probe passed resets aimed by the rates"; exit 1; \
 	else \
 	  echo "bench_probe failed on resets aimed by the rates, as it must"; \
+	fi
+
+# SATURATIONS loaded just below 2^30 must fail on RTL whose saturated-beat sum has bit 30 stuck at 0. The
+# run must fail on the count itself, not on a build or another check.
+SATURATED_SPOILED := $(CHECKS)/spoiled/saturated_high
+saturated_high_fails:
+	python3 scripts/spoil_inputs.py saturation_bit30 --rtl rtl --out $(CHECKS)/spoiled/rtl_saturation_bit30
+	@if $(PROBE) BENCH_RTL_DIR=$(CHECKS)/spoiled/rtl_saturation_bit30 BENCH_JOBS=$(BENCH_JOBS) \
+	    scripts/bench_long.sh $(SATURATED_SPOILED) "+test=saturated_high"; then \
+	  echo "bench_probe passed a saturation count whose bit 30 stays clear"; exit 1; \
+	elif ! grep -q "ERROR SATURATIONS 0x[0-3].*, expected 0x[4-7]" $(SATURATED_SPOILED)/run.test=saturated_high.log; then \
+	  echo "bench_probe failed, but not on a SATURATIONS read with bit 30 clear"; exit 1; \
+	else \
+	  echo "bench_probe failed on a saturation count whose bit 30 stays clear, as it must"; \
 	fi
 
 # A long run must fail on RTL whose trims in band 3 have no reset.

@@ -46,6 +46,18 @@ def pulse_window(args):
     print(f"Pulse window of three in {path}")
 
 
+def saturation_bit30(args):
+    # hold bit 30 of the saturated-beat sum at 0
+    target = copy_rtl(args.rtl, args.out)
+    path = target / "bank_control.sv"
+    text = path.read_text()
+    text = replace(text, "saturated_beats <= saturated_beats + 32'(saturation_increment);",
+                   "saturated_beats <= (saturated_beats + 32'(saturation_increment)) & ~32'h4000_0000;",
+                   "saturated beat sum")
+    path.write_text(text)
+    print(f"Bit 30 of the saturated beat sum stuck at 0 in {path}")
+
+
 def bypass(args):
     # connect one flop's scan input to the scan input of the flop before it
     order = {}
@@ -82,6 +94,10 @@ def main():
     command.add_argument("--rtl", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=pulse_window)
+    command = commands.add_parser("saturation_bit30")
+    command.add_argument("--rtl", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=saturation_bit30)
     command = commands.add_parser("bypass")
     command.add_argument("--netlist", required=True)
     command.add_argument("--order", required=True)

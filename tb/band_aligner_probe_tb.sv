@@ -1,4 +1,4 @@
-// Testbench with probes on the fit FIFO
+// Testbench with probes on the fit FIFO and the saturation counter
 
 module band_aligner_probe_tb;
 
@@ -23,6 +23,15 @@ module band_aligner_probe_tb;
       bench.probe_taken = taken;
       if ($test$plusargs("probe_trace") && (taken == 0 || bench.dut.u_fit_fifo.read_data[44]))
         $display("[%0t] probe: word %0d taken, 0x%012h", $time, taken, bench.dut.u_fit_fifo.read_data);
+    end
+
+  // load the saturated-beat counter between clk_spec edges when the bench asks
+  always @(negedge bench.clk_spec)
+    if (bench.probe_load_saturations) begin
+      $display("[%0t] probe: saturated_beats 0x%08h loaded with 0x%08h", $time,
+               bench.dut.u_bank_control.saturated_beats, bench.probe_saturations);
+      bench.dut.u_bank_control.saturated_beats <= bench.probe_saturations;
+      bench.probe_load_saturations <= 0;
     end
 
   initial

@@ -839,6 +839,70 @@
     watch_sets = 0;
   endtask
 
+  // SATURATIONS value that the probe wrapper loads into the counter when the request is set
+  logic [31:0] probe_saturations = '0;
+  bit          probe_load_saturations = 0;
+
+  // SATURATIONS counting across bit 30, from a count loaded by the probe wrapper
+  task automatic test_saturated_high();
+    logic [31:0] value;
+    logic [31:0] start_count;
+    logic [31:0] expected_count;
+    int count;
+    if (!probe_attached) begin
+      fail("saturated_high needs the probe wrapper, which loads the SATURATIONS counter");
+      return;
+    end
+
+    // saturate every bin in the last frame of each k = 8 period
+    constant_table(-2048);
+    configure_fit(1024, 512, 16, 256, 256, 256);
+    configure_spec(1, 8, 0, 0);
+    apb_read(12'h118, value);
+    check(value == 0, $sformatf("SATURATIONS 0x%08h before any traffic", value));
+
+    // Load the count just below 2^30, because even with all four lanes saturating in every cycle the
+    // count would take 2^28 clk_spec cycles (0.24 s of simulated time) to get there.
+    start_count = 32'h3FFF_FF00;
+    probe_saturations = start_count;
+    probe_load_saturations = 1;
+    wait (!probe_load_saturations);
+    apb_read(12'h118, value);
+    $display("[%0t] SATURATIONS 0x%08h after the load", $time, value);
+    check(value == start_count, $sformatf("SATURATIONS 0x%08h after the load of 0x%08h", value, start_count));
+
+    // run one saturated period through the ports
+    polling = 1;
+    count = results_compared;
+    start_traffic();
+    wait_results(count + 1, 200000.0);
+    check(last_result.saturation == 1, "k 8 shift 0 at -2048 did not saturate");
+    stop_traffic_at_frame_end();
+    #(16000.0);
+
+    // compare the clk_spec window with the model, SATURATIONS offset by the load
+    stop_polling();
+    lanes_model.advance();
+    take_ended_periods();
+    for (int index = 0; index < 8; index++) begin
+      apb_read(12'h100 + 12'(4 * index), value);
+      if (index == 2)
+        value[26] = 0;
+      if (index != 6)
+        check(value == lanes_model.status_word(index),
+              $sformatf("clk_spec status word %0d is 0x%08h, model 0x%08h", index, value,
+                        lanes_model.status_word(index)));
+    end
+    apb_read(12'h118, value);
+    expected_count = start_count + 32'(lanes_model.status_word(6));
+    $display("[%0t] SATURATIONS 0x%08h after %0d saturated beats, expected 0x%08h", $time, value,
+             lanes_model.status_word(6), expected_count);
+    check(expected_count[30] && !start_count[30], $sformatf("%0d saturated beats from 0x%08h do not cross bit 30",
+                                                           lanes_model.status_word(6), start_count));
+    check(value == expected_count, $sformatf("SATURATIONS 0x%08h, expected 0x%08h", value, expected_count));
+    polling = 1;
+  endtask
+
   // presetn and both resets together, sweeps over handshakes, APB errors
   task automatic test_reset_mix();
     logic [31:0] value;
@@ -988,6 +1052,7 @@
       "false_period": test_false_period();
       "reset_spec": test_reset_spec();
       "reset_fit": test_reset_fit();
+      "saturated_high": test_saturated_high();
       "reset_mix": test_reset_mix();
       "lone_reset": test_lone_reset();
       "min_frames": test_min_frames();
