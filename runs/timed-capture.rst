@@ -177,3 +177,49 @@ Not covered
   jitter and a 50% duty cycle, and the ports switch with no tester skew.
 - The TT corner, the pclk domain and the capture of the pclk flops on scan_clk were not run.
   test_mode changes only while both clocks are low.
+
+Run 11
+------
+
+On run 11's routed netlist every run first failed with ``SDF ERROR: ... Could not find intermodpath!``.
+The leaf register's SE pin is on the scan_en port net in that layout, so the extracted SDF kept a wire
+from scan_en into a pin that the extracted netlist ties to ``leaf_low``. The extractor now drops the
+SDF wires into every pin that the testbench drives (the leaf's data and scan pins, the cut root gate
+enable and the spoiled pins). The pulse gates' test enables are tied low by TIELO cells in run 11, as
+in the RTL, so ``--pulse-gate-test-low`` changes nothing there.
+
+The check still fails on run 11, and that failure is real. scan_en drives its 13,158 loads straight from
+the port (12.5 to 15.8 pF, 2.0 pF of it wire), so its edges reach the test mux 10.45 ns (fall) and 11.77
+ns (rise) after the port at SS, and 7.86 and 8.29 ns after it at FF. With an ideal step at the port, the
+wire alone still takes 6.7 ns at SS. At SS the windows of 8.9 and 10 ns never reach the controllers, and
+at both corners the pulses come after the window has closed at the port, so the captures see no pulse,
+one or three. The 30 to 36 ns slew at the test mux select is carried into the slew of the test mux
+output, which gives the mode mux a B1 to Y fall of 189 to 237 ps at SS and stretches every test clock
+pulse to 636 ps high and 253 ps low at the controller. At FF the 40 ns window passes two clean pulses,
+late:
+
+.. code-block:: text
+
+   MISS at 415199.00 ps, controller: capture 11: last pulse ends 14.96 periods after the fall
+   Capture 11: ... controller high 442.44 442.54 low 446.46 period 888.90 first 13.46 last 14.96,
+     leaf high 455.81 455.90 low 433.09 period 888.90 first 13.64 last 15.15
+
+For comparison, SDF was also written with the scan_en net's parasitics removed and an ideal port. On
+that SDF every run passes, and ``make occ_timed_fails`` fails each spoil in all 8 runs with its miss.
+
+.. table:: Run 11, 16 PLL phases per row
+
+   ======  ========  ======  ===========  ======  =============  =============  ================
+   Corner  Domain    Routed  Routed       Ideal   Ideal leaf     Ideal leaf     Ideal leaf first
+                     passed  two-pulse    passed  high (ps)      low (ps)       (periods)
+                             captures
+   ======  ========  ======  ===========  ======  =============  =============  ================
+   SS      clk_spec  0       16 of 176    16      465.86–469.68  419.39–423.04  3.31–4.30
+   SS      clk_fit   0       16 of 176    16      575.64–579.45  531.82–535.46  3.25–4.23
+   FF      clk_spec  0       16 of 176    16      455.66–457.97  431.02–433.24  3.21–4.20
+   FF      clk_fit   0       16 of 176    16      565.00–567.31  543.89–546.10  3.16–4.14
+   ======  ========  ======  ===========  ======  =============  =============  ================
+
+The control run of ``make occ_timed_fails`` fails on run 11's SDF, so the spoils were not run on it.
+Placement repair now builds a buffer tree on scan_en, and the check must pass on the next layout
+before the controllers are signed off.

@@ -413,8 +413,13 @@ def main():
     if args.pulse_gate_test_low:
         ties[(f"{controller}.u_pulse_gate.u_icg", "SE")] = "spoil_low"
 
+    # Drop the SDF wires into the pins that the testbench drives, because Icarus rejects a wire whose
+    # sink is no longer on its source's net. The leaf's SE pin can sit on the scan_en port net.
+    driven = set(ties) | cut
+    driven.update((leaf, pin) for pin in cells[leaf][1] if pin != "CLK" and pin not in outputs[cells[leaf][0]])
+
     # read the SDF of the chosen cells and write the models of state-dependent cells
-    header, interconnects, delays, cell_types = read_sdf(args.sdf, set(chosen), args.pick, set(ties))
+    header, interconnects, delays, cell_types = read_sdf(args.sdf, set(chosen), args.pick, driven)
     for name in chosen:
         if name not in cell_types and cells[name][0].startswith(("TIEHI", "TIELO")):
             continue
