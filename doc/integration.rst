@@ -5,8 +5,9 @@ Band aligner integration
 from the channelizer on its west edge, drives the 384-bit trim bus to the fractional-delay filters and
 mixers from its east edge, and has its APB4 port, resets, clocks and test pins on the south edge. It
 runs on three asynchronous clocks (clk_spec at 1.125 GHz, clk_fit at 900 MHz and pclk at 100 MHz) and
-on ``scan_clk`` in test. The figures below are those of the layout of run 08b (RTL of commit 7d071a7),
-the last routed layout. That layout is not signed off, and the open items are listed at the end.
+on ``scan_clk`` in test. The figures below are those of run 11 (commit 94b4981), taken from its routed
+database before the routed ECO, which is the last layout that went through the sign-off command. That
+layout is not signed off, and the open items are listed at the end.
 
 Hand-off views
 --------------
@@ -58,17 +59,17 @@ block. Signal pins are rectangles on the die edge, 0.192 x 0.024 um on M4 at the
    West    M4     Lane 1, in the same order                              y = 177.468 to 123.180
    West    M4     Lane 2                                                 y = 118.188 to 63.900
    West    M4     Lane 3                                                 y = 58.956 to 4.668
-   East    M4     Band 0 to band 3: ``trim_data[191:0]``, high bit       y = 237.900 to 121.308
-                  north
+   East    M4     Band 0 to band 3: ``trim_data[47:0]`` to               y = 237.900 to 121.308
+                  ``trim_data[191:144]``, each band's high bit north
    East    M4     ``trim_strobe``                                        y = 120.684
    East    M4     Band 4 to band 7: ``trim_data[383:192]``               y = 120.060 to 3.468
-   South   M5     ``rst_spec_n``, ``rst_fit_n``, ``presetn``,            x = 81.084 to 84.924
+   South   M5     ``rst_spec_n``, ``rst_fit_n``, ``presetn``,            x = 81.324 to 85.164
                   ``test_mode``, ``scan_en``
-   South   M5     ``scan_in[7:0]``, then ``scan_out[7:0]``, high bit      x = 85.884 to 100.284
+   South   M5     ``scan_in[7:0]``, then ``scan_out[7:0]``, high bit      x = 86.124 to 100.524
                   west
-   South   M5     ``clk_spec``, ``clk_fit``, ``pclk``, ``scan_clk``      x = 103.164, 105.084, 107.004,
-                                                                         108.924
-   South   M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,         x = 110.844 to 158.700
+   South   M5     ``clk_spec``, ``clk_fit``, ``pclk``, ``scan_clk``      x = 103.404, 105.324, 107.244,
+                                                                         109.164
+   South   M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,         x = 111.084 to 158.748
                   ``apb_pready``, ``apb_pslverr``, ``apb_paddr[11:0]``,
                   ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
                   ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``
@@ -96,24 +97,24 @@ Clocks
    ========  ==========  ===============  ==============  ==========================================
 
 The three functional clocks are asynchronous to each other, and every crossing is inside the block. Each
-fast clock port drives its clock controller directly, with no port buffer. The input capacitance is
-6.25 fF on ``clk_spec``, 6.64 fF on ``clk_fit`` and 5.09 fF on ``pclk`` (SS view). The Liberty views give
-clock tree paths from the port of 10.3 to 379.1 ps for clk_spec and 11.3 to 322.0 ps for clk_fit at SS
-(smallest input slew). The short path is that of the controllers' own flops next to the clock pins,
-and the long one that of the registers. The measured insertion of each tree is tabulated in
-"Band aligner test integration" (section "Clock insertion").
+fast clock port drives one port buffer at its pin (``clock_port_spec`` and ``clock_port_fit``,
+BUFx16f_ASAP7_75t_SL), which feeds the clock controller. With the extracted wires of run 11, the input
+capacitance at SS is 1.9 to 2.5 fF on ``clk_spec`` and ``clk_fit``, 6.0 to 6.1 fF on ``pclk`` and 7.3 to
+7.7 fF on ``scan_clk``. The ``pclk`` port drives the pclk mux directly, through 5.6 fF of wire. No
+timing views were written from run 11's layout, so its Liberty clock paths are not given here. The
+measured insertion of each tree is tabulated in "Band aligner test integration" (section "Clock
+insertion").
 
 Port timing by mode
 -------------------
 
-Every input and output delay counts from the mean clock arrival at the block's registers. The SDC
-names as reference pin the clock pin of the register that lies nearest that mean. An input delay of
-355 ps therefore means that the data must be stable at the pin from 355 ps after the clock edge, as
-the block's registers see it on average, until the next such edge. An output delay of 400 ps means that
-the block drives each new value at least 400 ps before the next mean edge, and the minimum of 0 that it
-holds the old value until that edge. In run 08 the mean arrival at
-SS was 331.2 ps for clk_spec and 123.9 ps for pclk. Every port is driven by a BUFx4_ASAP7_75t_R and loaded
-with 10 fF in every mode.
+Every input and output delay counts from the mean clock arrival at the block's registers. The SDC names
+as reference pin the clock pin of the register that lies nearest that mean. An input delay of 355 ps
+therefore means that the data must be stable at the pin from 355 ps after the clock edge, as the block's
+registers see it on average, until the next such edge. An output delay of 400 ps means that the block
+drives each new value at least 400 ps before the next mean edge, and the minimum of 0 that it holds the
+old value until that edge. In run 11 the mean arrival at SS was 245.3 ps for clk_spec and 135.4 ps for
+pclk. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF in every mode.
 
 .. table:: Port budgets (max / min delay)
 
@@ -128,11 +129,15 @@ with 10 fF in every mode.
                                                          scan_clk, no hold
    APB outputs                     pclk, 4.0 ns / 0      bounded by 10 ns      scan_clk, 4.0 ns / 0
                                                          from scan_clk
-   ``scan_in[7:0]``                not timed (false      scan_clk,             scan_clk, 4.0 ns / 0,
-                                   path)                 4.0 ns / 0            and 10 ns to the fast
-                                                                               clocks
-   ``scan_out[7:0]``               not timed (false      scan_clk,             scan_clk, 4.0 ns / 0,
-                                   path)                 4.0 ns / 0            not strobed
+   ``scan_in[7:0]``                scan_clk port,        scan_clk,             scan_clk, 4.0 ns / 0,
+                                   4.0 ns / 0, and 10    4.0 ns / 0            and 10 ns to the fast
+                                   ns to the functional                        clocks
+                                   clocks, no hold
+   ``scan_out[7:0]``               scan_clk port,        scan_clk,             scan_clk, 4.0 ns / 0,
+                                   4.0 ns / 0, and 10    4.0 ns / 0            not strobed
+                                   ns from the
+                                   functional clocks,
+                                   no hold, not strobed
    ``rst_spec_n``, ``rst_fit_n``,  0.8889, 1.1111 and    10 ns to scan_clk,    0.8889 and 1.1111 ns
    ``presetn``                     10 ns to each         no removal check      to the fast clocks,
                                    domain's clock, no                          10 ns to scan_clk,
@@ -221,9 +226,10 @@ the frame boundary is given in the interface description (section "Trim bus").
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS`` at 0.70 V nominal. The grid runs M1 and M2 rails, M5 and M6
-straps, sparse M7 straps and top straps on M8 and M9, which carry the block pins. Every strap is
-1.6 um wide, and the straps of each net repeat at a pitch of 21.6 um.
+The block has one supply, ``VDD`` and ``VSS`` at 0.70 V nominal. The grid runs M1 and M2 rails, straps on
+M5 to M7 and top straps on M8 and M9, which carry the block pins. The M8 and M9 straps are 1.6 um wide.
+On M8 the straps of each net repeat at a pitch of 5.4 um, interleaved with the other net's, and on M9 at
+a pitch of 21.6 um.
 
 .. table:: Supply pins
 
@@ -232,22 +238,32 @@ straps, sparse M7 straps and top straps on M8 and M9, which carry the block pins
    ====  =====  ==========  =========================================  =============================
    VDD   M9     7           x = 18.36 + 21.6 k, k = 0 to 6             y = 2.151 to 239.229
    VSS   M9     8           x = 7.56 + 21.6 k, k = 0 to 7              y = 2.151 to 239.229
-   VDD   M8     11          y = 18.36 + 21.6 k, k = 0 to 10            x = 2.16 to 160.272
-   VSS   M8     11          y = 7.56 + 21.6 k, k = 0 to 10             x = 2.16 to 160.272
+   VDD   M8     43          y = 7.56 + 5.4 k, k = 0 to 42              x = 2.16 to 160.272
+   VSS   M8     44          y = 4.86 + 5.4 k, k = 0 to 43              x = 2.16 to 160.272
    ====  =====  ==========  =========================================  =============================
 
 The chip grid must meet every M9 strap of both nets over its length, for example with its own M9 straps
 at the same x positions, because the block's drop figure assumes an ideal supply at each M9 pin shape.
 The M8 straps are pins too, but the drop figure assumes a supply on M9 alone.
 
-The block takes 202.8 mW at TT on the full-load workload (sign-off command, run 08), of which 57.4 mW
-is in the standard cells and 145.4 mW in the macros by their typical-only Liberty, so the figure is an
-estimate. The static drop inside the block is 3.84% on VDD (26.9 mV) and 3.87% on VSS (27.1 mV),
-measured by the sign-off command on run 08 with the standard cells at the workload's power and the
-stated macro power of 2.5 mW per 128x64 macro and 1 mW for the FIFO. It is an estimate too. The requirement is 2% per rail. In a
-hierarchy that limit is shared out between the levels, because their drops add, so the chip's own drop
-down to the block's M9 pins comes on top of the block's. The block's share is the open figure of 3.87%,
-more than the whole limit, until its grid is fed over more pins.
+.. table:: Power and static drop (sign-off command, run 11, TT, full-load workload)
+
+   ====================  ================  ==================================================
+   Figure                Value             Basis
+   ====================  ================  ==================================================
+   Total power           205.6 mW          Estimate, since the macros have typical-only views
+   Standard cells        60.2 mW           Activity simulated without cell delays, so glitch
+                                           power is left out
+   Macros                145.4 mW          Estimate: 104.4 mW from their typical-only
+                                           Liberty, plus the stated 2.5 mW per 128x64 macro
+                                           and 1 mW for the FIFO (41.0 mW in all)
+   Static drop on VDD    1.43% (10.0 mV)   Estimate, at the power above
+   Static drop on VSS    1.63% (11.4 mV)   Estimate, at the power above
+   ====================  ================  ==================================================
+
+The requirement is 2% per rail. In a hierarchy that limit is shared out between the levels, because
+their drops add. The chip's own drop down to the block's M9 pins comes on top of the block's, so it must
+stay within 0.37% on VSS and 0.57% on VDD for the 2% to hold at the block's cells.
 
 Registers
 ---------
@@ -265,24 +281,27 @@ Open items
 ----------
 
 The block is not signed off. Each item below has its row in the sign-off pending list. The figures
-come from run 11 (commit 94b4981), on its routed database before the routed ECO, where the sign-off
-command passes DRC, LVS, static IR drop (VDD 1.43%, VSS 1.63%) and the gate-level
-bench, and the clock targets are met. The other figures in this guide are those of run 08 until a
-signed-off run replaces them.
+come from run 11, on its routed database before the routed ECO, where the sign-off command passes DRC,
+LVS, routing, static IR drop and the gate-level bench, and the clock targets are met. The routed ECO of
+run 11 repairs setup and hold but has not been through sign-off.
 
 .. table:: Open items
 
    ===============================================  ====================================================
    Item                                             Figure
    ===============================================  ====================================================
-   Setup at SS in func and capture                  −22.4 ps over 25 endpoints (run 11 before the ECO)
-   Hold at FF in the functional mode                −5.2 ps over 3 endpoints (run 11 before the ECO)
-   Hold at FF in shift                              −6.4 ps over 27 endpoints (run 11 before the ECO)
-   Slew on ``scan_en``                              13,173 pins over 0.32 ns, no buffer tree on the
-                                                    port's 13,158 loads (run 11)
-   Timed capture simulation                         Extra pulses and runts at every PLL phase, SS and
-                                                    FF, both controllers (run 11); cause not analysed
+   Setup at SS in func and capture                  −22.4 ps over 25 of 27,627 endpoints
+   Hold at FF in the functional mode                −5.2 ps over 3 of 27,619 endpoints
+   Hold at FF in shift                              −6.4 ps over 27 of 27,393 endpoints
+   Slew on ``scan_en``                              13,173 pins over 0.32 ns in every mode and corner,
+                                                    worst 496.1 ns at SS, because the port drives its
+                                                    13,158 pins with no buffer tree
+   Timed capture simulation                         Fails at all 16 PLL phases, SS and FF, both
+                                                    controllers; cause not analysed
    Sign-off record                                  No recorded run yet
    FIFO-word reset aims of the sign-off bench       Timed from the rates; exact aims observed only in
                                                     the probe runs outside sign-off
    ===============================================  ====================================================
+
+From run 12 on, the placement repair builds a buffer tree on ``scan_en`` and ``test_mode``. The timing that
+this asks of the tester is given in "Band aligner test integration" (section "Test enables").

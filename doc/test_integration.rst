@@ -9,10 +9,11 @@ every functional flop by a mux-D scan flop and stitches eight chains, each insid
 domain receives exactly one launch and one capture pulse of its own PLL clock, and the pclk flops
 capture on ``scan_clk``.
 
-The cell and instance names below are those of the final netlist of run 08b (RTL of commit 7d071a7).
-They are flat names, written in Verilog as escaped identifiers (``\u_occ_spec.u_test_mux.u_mux``). The
-behaviour of each block is specified in the specification (section "Clocking, resets and registers"),
-and the test pins are tabulated in the interface description (section "Test pins by mode").
+The cell and instance names below are those of the final netlist of run 11 (commit 94b4981), taken from
+its routed database before the routed ECO. They are flat names, written in Verilog as escaped
+identifiers (``\u_occ_spec.u_test_mux.u_mux``). The behaviour of each block is specified in the
+specification (section "Clocking, resets and registers"), and the test pins are tabulated in the
+interface description (section "Test pins by mode").
 
 Clocks by mode
 --------------
@@ -36,8 +37,10 @@ Clock controllers
 -----------------
 
 ``u_occ_spec`` (on clk_spec) and ``u_occ_fit`` (on clk_fit) are two instances of ``clock_controller``.
-Both are placed at the south edge just above the clock pins (x = 103.2 to 108.9 um), with their cells'
-origins between x = 102.6 and 108.8 um and between y = 7.0 and 10.5 um.
+Both are placed at the south edge next to the ``clk_spec`` and ``clk_fit`` pins (x = 103.404 and
+105.324 um), with their cells' origins between x = 99.7 and 105.6 um and between y = 6.2 and 10.0 um.
+Each PLL port first passes a port buffer at its pin (``clock_port_spec`` and ``clock_port_fit``,
+BUFx16f_ASAP7_75t_SL), which drives the controller.
 
 Structure
 ~~~~~~~~~
@@ -49,7 +52,7 @@ clock gate on the PLL clock. The gate therefore passes exactly two PLL pulses fo
 of ``scan_en``. A test mux, selected by ``scan_en`` itself, picks ``scan_clk`` in shift and the gated PLL
 clock in capture. A mode mux, selected by ``test_mode``, picks the plain PLL clock in functional mode and
 the test mux output in test mode. Its output is the domain's free clock (``clk_spec_free``,
-``clk_fit_free``).
+``clk_fit_free``). The pulse gate's test enable is tied low.
 
 .. table:: Cells of u_occ_spec in the final netlist (u_occ_fit has the same names)
 
@@ -71,33 +74,36 @@ the test mux output in test mode. Its output is the domain's free clock (``clk_s
    pulse_window[0]_reg                     DFFHQNx1_ASAP7_75t_L  Pulse register, low bit
    cell_0                                  INVx1_ASAP7_75t_R     Pulse gate enable
    u_pulse_gate.u_icg                      ICGx2_ASAP7_75t_L     Gate on the PLL clock (``capture_clk``)
+   u_pulse_gate.u_icg_38                   TIELOx1_ASAP7_75t_L   Tie of the pulse gate's test enable
    u_test_mux.u_select_inv                 INVx2_ASAP7_75t_L     Test mux select, inverted
-   u_test_mux.u_mux                        AO22x2_ASAP7_75t_L    Test mux (``test_clk``)
+   u_test_mux.u_mux                        AO22x2_ASAP7_75t_SL   Test mux (``test_clk``)
    u_mode_mux.u_select_inv                 INVx2_ASAP7_75t_L     Mode mux select, inverted
    u_mode_mux.u_mux                        AO22x2_ASAP7_75t_SL   Mode mux, drives ``clk_spec_free``
    ======================================  ====================  =========================================
 
-In ``u_occ_fit`` the two ties are ``gen_stage[0].u_clear_36`` and ``gen_stage[1].u_clear_37``, and the
-mode mux is ``AO22x2_ASAP7_75t_L``. The clk_spec mode mux was swapped to the SLVT flavour after
-synthesis, which mapped it to LVT.
+In ``u_occ_fit`` the three ties are ``u_pulse_gate.u_icg_35``, ``gen_stage[0].u_clear_36`` and
+``gen_stage[1].u_clear_37``. Both muxes of both controllers are SLVT cells.
 
 .. table:: Controller pins and the nets that they connect to in the final netlist
 
    ==========  =========  ===============================================  ===============================================
    Pin         Direction  u_occ_spec                                       u_occ_fit
    ==========  =========  ===============================================  ===============================================
-   clk_pll     in         ``clk_spec`` port, no buffer                     ``clk_fit`` port, no buffer
-   scan_clk    in         ``net32946``, from ``scan_clk`` through          The same net, which also feeds ``u_pclk_mux``
-                          ``input32946`` (BUFx4_ASAP7_75t_L)
+   clk_pll     in         ``clock_port_spec_out``, from the ``clk_spec``   ``clock_port_fit_out``, from the ``clk_fit``
+                          port through ``clock_port_spec``, to the mode    port through ``clock_port_fit``, the same way,
+                          mux and the pulse gate. The own flops take it    with ``rebuffer31365`` (``net31365``) to the
+                          through ``rebuffer31340`` (BUFx2_ASAP7_75t_L,    own flops
+                          ``net31340``)
+   scan_clk    in         ``scan_clk`` port, no buffer                     The same net, which also feeds the pclk mux
+                                                                           through two delay cells
    test_mode   in         ``test_mode`` port                               ``test_mode`` port
-   scan_en     in         ``scan_en`` port                                 ``scan_en`` port to the synchronizer and pulse
-                                                                           gate, ``net34023`` (through ``load_slew34023``,
-                                                                           BUFx16f_ASAP7_75t_R) to the test mux
+   scan_en     in         ``scan_en`` port, to the synchronizer and the    ``scan_en`` port, the same pins
+                          test mux (select and ``B2``)
    clk_out     out        ``clk_spec_free``                                ``clk_fit_free``
    ==========  =========  ===============================================  ===============================================
 
-The controllers' own flops (synchronizer, ``scan_en_delayed_reg`` and pulse register) are clocked by the
-PLL port directly, with no tree between, so they sit next to the clock pins.
+The controllers' own flops (synchronizer, ``scan_en_delayed_reg`` and pulse register) are clocked from
+the port buffer through one BUFx2, with no tree between, so they sit next to the clock pins.
 
 Capture timing
 ~~~~~~~~~~~~~~
@@ -110,7 +116,7 @@ period after the fall, the timing in the table follows.
 .. table:: Capture pulses of one controller, in periods T of its own PLL clock
 
    =============================================  ===========  ===========  ====================
-   Event after the fall of scan_en                Nominal      Late stage   Measured, run 08
+   Event after the fall of scan_en                Nominal      Late stage   Measured, run 11
    =============================================  ===========  ===========  ====================
    First pulse rises                              3 T to 4 T   4 T to 5 T   3.00 T to 3.99 T
    Second pulse rises                             4 T to 5 T   5 T to 6 T   4.00 T to 4.99 T
@@ -122,8 +128,8 @@ period after the fall, the timing in the table follows.
 For clk_spec (T = 0.8889 ns) the first pulse rises 2.67 to 4.44 ns after the fall and the last one ends
 within 5.78 ns. For clk_fit (T = 1.1111 ns) these figures are 3.33 to 5.56 ns and 7.22 ns. The measured
 column is the capture check of the own checks (``make occ_capture``) on the RTL and the synthesized
-netlist, at 16 PLL phases and six captures each. Its simulation has no metastability, so the late case
-does not occur there.
+netlist of run 11, at 16 PLL phases and six captures each. Its simulation has no metastability, so the
+late case does not occur there.
 
 The two controllers run independently, so the clk_spec and clk_fit pulses of one capture are not
 aligned. Depending on the PLL phases, either domain can pulse first.
@@ -151,6 +157,9 @@ The chip's test controller must keep these rules. The figures hold at the nomina
    slower PLL clock between two captures
    ``scan_clk`` pulses in the capture window clock the     One pulse for each pclk capture, with
    pclk flops only                                         ``scan_clk`` low at both edges of ``scan_en``
+   ``scan_en`` settles at every scan-enable pin before     Insertion of the ``scan_en`` tree, given
+   the next ``scan_clk`` edge and, after it falls, before  from run 12 (see "Test enables")
+   the first capture pulse
    ``scan_en`` is low and ``test_mode`` is low in          Static
    functional mode
    ======================================================  ============================================
@@ -158,16 +167,14 @@ The chip's test controller must keep these rules. The figures hold at the nomina
 The capture window of 8.9 ns leaves the latest clk_fit pulse at least 1.67 ns (1.5 periods) to end
 before ``scan_en`` rises, and the latest clk_spec pulse at least 3.1 ns. In the controller as designed,
 the gated PLL clock has been low for more than two periods when ``scan_en`` falls, so you can drop
-``scan_en`` at any point of the PLL phase (the final netlist of run 08b does not keep this, see below).
-The PLL clocks may be stopped during shift, because the chains shift on ``scan_clk`` alone, but they
-must be running again for the 3 periods before ``scan_en`` falls.
+``scan_en`` at any point of the PLL phase, and the final netlist of run 11 keeps this (see "Pulse gate
+test enable" below). The PLL clocks may be stopped during shift, because the chains shift on
+``scan_clk`` alone, but they must be running again for the 3 periods before ``scan_en`` falls.
 
-Every SDC holds ``scan_en`` and ``test_mode`` by case analysis, so their delay through the block to the
-scan flops and clock gates is not timed. The 200 ps spacing covers the path from the ``scan_en`` pin to
-each test mux select. On the final netlist of run 08b, with the pulse gates' test enable low, the timed
-capture simulation left runts of up to 73 ps on clk_fit when ``scan_en`` fell 1 to 50 ps before a
-``scan_clk`` rise at SS, and passed at 100 ps and more. The timed check runs the protocol's closest
-spacing of 200 ps on both edges.
+The 200 ps spacing is meant to cover the path from the ``scan_en`` pin to each test mux select, which
+took up to about 50 ps in the routed layout of run 08b. In run 11 that path is far longer, and how the
+test enables reach the rest of the block, and what that asks of the tester, is described in "Test
+enables". The timed capture check runs the protocol's closest spacing of 200 ps on both edges.
 
 The pclk flops capture on ``scan_clk`` pulses inside the window, and the fast domains on their PLL
 pulses. Paths between the register file and the fast domains are not captured at speed, so the ATPG
@@ -194,43 +201,82 @@ If the protocol is broken, the controllers cannot be damaged, but the capture is
 * ``scan_en`` high in functional mode makes every scan flop take its scan input and opens every local
   clock gate, so the block shifts instead of working.
 
-Deviation in the final netlist of run 08b
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Pulse gate test enable
+~~~~~~~~~~~~~~~~~~~~~~
 
 In the RTL the test enable of each controller's pulse gate is tied low. The scan replacement step joins
-the test enable of every clock gate whose test enable is tied low to ``scan_en``, and so it also joined
-``u_occ_spec.u_pulse_gate.u_icg/SE`` and ``u_occ_fit.u_pulse_gate.u_icg/SE`` to ``scan_en``. The pulse gate
-then passes the PLL clock throughout shift. When ``scan_en`` falls while the PLL clock is high, the gate's
-latch still holds the enable, the test mux switches to a high input, and the domain gets an extra pulse
-that lasts until the PLL clock falls, 3 to 4 periods before the launch pulse.
+the test enable of every other clock gate whose test enable is tied low to ``scan_en``, and leaves the
+controllers' gates alone. A pulse gate held open by ``scan_en`` would pass the rest of a PLL high phase
+when ``scan_en`` falls during it, and the test mux would send that runt into the capture. The final
+netlist of run 08b had both pulse gates on ``scan_en`` and gave that extra pulse in about half of the
+simulated captures.
 
-The capture testbench of the own checks, run on the controller cells taken from the final netlist of
-run 08b, gives this extra pulse in 96 of 192 captures (16 PLL phases, six captures each, both
-controllers), in every capture in which ``scan_en`` fell during the PLL high phase. Its width was 2.1 to
-438 ps on clk_spec and 0.06 to 543 ps on clk_fit. The same run on the synthesized netlist passes. The
-test controller cannot avoid this, because it cannot place the fall of ``scan_en`` in the PLL low
-phase, so at-speed capture on this netlist is not reliable until the scan replacement leaves the
-controllers' clock gates alone and the layout is rebuilt.
+In the final netlist of run 11, ``u_occ_spec.u_pulse_gate.u_icg/SE`` is on ``net38`` from its own tie
+(``u_occ_spec.u_pulse_gate.u_icg_38``, TIELOx1_ASAP7_75t_L), and ``u_occ_fit.u_pulse_gate.u_icg/SE`` is on
+``net35`` from ``u_occ_fit.u_pulse_gate.u_icg_35``. The flow's floorplan check fails a database in which
+either pulse gate's test enable is not tied low. The sign-off bench's scan run, which counts the pulses
+of both controllers in every capture, passes on this netlist at zero delay from all four start states.
+The timed capture simulation of the same netlist still fails (see "Open items for test").
+
+Test enables
+------------
+
+Every mode holds ``scan_en`` and ``test_mode`` constant by case analysis (func: both low, shift: both
+high, capture: ``scan_en`` low and ``test_mode`` high), so no timing check of the sign-off command or
+of the flow covers their paths into the block, and no slack figure contains their delay. The tester
+timing of these two pins therefore rests on the rules of this section.
+
+In run 11, ``scan_en`` drove its 13,158 pins straight from the port, with no buffer: the scan-enable
+pins of 13,125 scan flops and 27 clock gates, and six pins in the two controllers. Its load at SS is
+12.5 to 15.8 pF (10.5 to 13.8 pF of pins and 2.0 pF of wire), and the sign-off slew at the scan-enable
+pins is 496.1 ns at SS, 507.3 ns at TT and 537.4 ns at FF. ``test_mode`` drives its eight pins (both mode
+muxes, the pclk mux and both root gates) from the port, with a load of 41.0 to 42.8 fF at SS.
+
+From run 12 on, the flow's placement repair lifts the case analysis while it buffers the ports and
+repairs fanout and slew, so that both ``scan_en`` and ``test_mode`` get a buffer tree. ``scan_en`` then
+reaches the scan flops and clock gates later than its port by the tree's insertion delay, and you must
+keep to this rule: ``scan_en`` must settle at every scan-enable pin before the next ``scan_clk`` edge.
+After a rise, that is the first shift edge. After a fall, it is the earlier of the first capture pulse,
+which can follow the fall by 3 periods of the PLL clock (2.67 ns for clk_spec), and the first
+``scan_clk`` pulse that captures the pclk domain. The tree's insertion delay will be given here from run
+12, together with the path to each test mux select, which the 200 ps spacing of the protocol must then
+cover as well.
+
+The netlist of run 11 cannot meet this rule in capture. Timed at SS with the case analysis lifted and
+the port driven as the SDC has it, a ``scan_en`` edge reaches the scan-enable pins 5.8 to 171.1 ns after
+the port, and each controller's test mux 7.8 to 12.4 ns after it, against the 2.67 ns to the first
+capture pulse. The path extraction of the timed capture check gives the same order, with a ``scan_en``
+fall at the test mux 10.4 ns (SS) and 7.9 ns (FF) after a ``scan_clk`` rise that left the ports together
+with it.
 
 Root gates
 ----------
 
-``u_root_gate_spec`` and ``u_root_gate_fit`` are ``clock_gate`` instances, each one ``ICGx4_ASAP7_75t_L``
-(``u_root_gate_spec.u_icg``, ``u_root_gate_fit.u_icg``). The gate latches the OR of ``ENA`` and ``SE``
-while its clock is low and passes the clock while the latched value is high.
+``u_root_gate_spec`` and ``u_root_gate_fit`` are ``clock_gate`` instances, each one ``ICGx8DC_ASAP7_75t_SL``
+(``u_root_gate_spec.u_icg``, ``u_root_gate_fit.u_icg``), placed at the centre of its domain. The gate
+latches the OR of ``ENA`` and ``SE`` while its clock is low and passes the clock while the latched value
+is high.
 
 .. table:: Root gate pins in the final netlist
 
    ======  =========  ===============================================  ===============================================
    Pin     Direction  u_root_gate_spec.u_icg                           u_root_gate_fit.u_icg
    ======  =========  ===============================================  ===============================================
-   CLK     in         ``clk_spec_free``                                ``clk_fit_free``
-   ENA     in         ``spec_gate_enable``, from ``cell_89``           ``fit_gate_enable``, from ``cell_76``
-                      (NAND2x1_ASAP7_75t_SL)                           (NAND3x1_ASAP7_75t_R)
+   CLK     in         ``clock_trunk_spec_out``, from                   ``clock_trunk_fit_out``, from ``clk_fit_free``
+                      ``clk_spec_free`` through the trunk buffer       through ``clock_trunk_fit``
+                      ``clock_trunk_spec`` (BUFx16f_ASAP7_75t_SL)      (BUFx16f_ASAP7_75t_SL)
+   ENA     in         ``spec_gate_enable``, from ``cell_89``           ``net31177``, from ``fit_gate_enable`` of
+                      (NAND2x2_ASAP7_75t_L)                            ``cell_76`` (NAND3x1_ASAP7_75t_R) through
+                                                                       ``wire31179``, ``wire31178`` and ``wire31177``
+                                                                       (BUFx3)
    SE      in         ``test_mode`` port                               ``test_mode`` port
-   GCLK    out        ``clk_spec_gated``, to the trunk                 ``clk_fit_gated``, to the trunk
-                      (``clock_trunk_spec_0``, BUFx16f_ASAP7_75t_L)    (``clock_trunk_fit_0``, BUFx16f_ASAP7_75t_L)
+   GCLK    out        ``clk_spec_gated``, to 12 spine buffers          ``clk_fit_gated``, to 8 spine buffers
+                      (``clock_gated_spec_spine_0`` to ``_11``,        (``clock_gated_fit_spine_0`` to ``_7``,
+                      BUFx24_ASAP7_75t_SL)                             BUFx24_ASAP7_75t_SL) and the solver's clock
+                                                                       gate ``u_solver.cell_17116``
    ======  =========  ===============================================  ===============================================
+
+The trunk buffer also drives the domain's free clock tree (``clock_free_spec``, ``clock_free_fit``).
 
 In test mode ``SE`` is high, so each gate is open in shift and in capture, whatever its enable. Because
 ``test_mode`` is static, its timing into the gate does not matter. Every shift edge and both capture
@@ -250,53 +296,57 @@ pclk mux in capture
 -------------------
 
 ``u_pclk_mux`` is a ``clock_mux`` of two cells, ``u_pclk_mux.u_select_inv`` (INVx2_ASAP7_75t_L) and
-``u_pclk_mux.u_mux`` (AO22x2_ASAP7_75t_L). It selects ``pclk`` (pin ``A1``) when ``test_mode`` is low and
-the buffered ``scan_clk`` (``net32946`` on pin ``B1``) when it is high, and drives ``pclk_muxed``. Its
-select is ``test_mode`` alone, so in capture the register file, its synchronizers and reset flops capture
-on ``scan_clk``, not on the controllers' pulses. You can give the pclk domain its capture pulse anywhere
-in the capture window, provided ``scan_clk`` is low when ``scan_en`` falls and when it rises. The ``pclk``
-port is not used in test and can run or stop, subject to the ``test_mode`` rule above. The APB ports are
-timed against ``scan_clk`` in capture, with the functional 4.0 ns budget.
+``u_pclk_mux.u_mux`` (AO22x2_ASAP7_75t_L). It selects ``pclk`` (pin ``A1``) when ``test_mode`` is low
+and the delayed ``scan_clk`` (``clock_shift_delay_1_out`` on pin ``B1``) when it is high, and drives
+``pclk_muxed``. Two delay cells, ``clock_shift_delay_0`` (BUFx4_ASAP7_75t_SL) and
+``clock_shift_delay_1`` (HB4xp67_ASAP7_75t_L), take ``scan_clk`` from its port to the mux, so that the
+register file's shift clock arrives close to the fast domains'. The mux's select is ``test_mode`` alone,
+so in capture the register file, its synchronizers and reset flops capture on ``scan_clk``, not on the
+controllers' pulses. You can give the pclk domain its capture pulse anywhere in the capture window,
+provided ``scan_clk`` is low when ``scan_en`` falls and when it rises. The ``pclk`` port is not used in
+test and can run or stop, subject to the ``test_mode`` rule above. The APB ports are timed against
+``scan_clk`` in capture, with the functional 4.0 ns budget.
 
 Scan chains
 -----------
 
-The chains are stitched after placement. Each chain input passes a buffer next to its pin
-(``scan_input_buffer_N``, BUFx4_ASAP7_75t_L) and each chain output is driven through one
-(``scan_output_buffer_N``). The SDFH scan flops of the kit have only an inverted output, so each scan
-input takes the ``QN`` of the flop before it, and the shifted data inverts at every flop. A bit at
-``scan_in[N]`` leaves ``scan_out[N]`` inverted once per flop of the chain, so it arrives inverted on
-chains of odd length and true on chains of even length. The chain order is written to the flow's report
-``scan_chain_order.txt``.
+The chains are stitched after placement and ordered by clock leaf after the tree is built. Each chain
+input passes a buffer next to its pin (``scan_input_buffer_N``, BUFx4_ASAP7_75t_L) and two or three hold
+buffers (BUFx2_ASAP7_75t_R), and each chain output is driven through ``scan_output_buffer_N``
+(BUFx4_ASAP7_75t_L), on chain 7 after two more buffers. The SDFH scan flops of the kit have only an
+inverted output, so each scan input takes the ``QN`` of the flop before it, and the shifted data inverts
+at every flop. A bit at ``scan_in[N]`` leaves ``scan_out[N]`` inverted once per flop of the chain, so it
+arrives inverted on chains of odd length and true on chains of even length. The chain order is written
+to the flow's report ``scan_chain_order.txt``.
 
-.. table:: Scan chains of run 08b, from the layout's scan report and the final netlist
+.. table:: Scan chains of run 11, from the layout's scan report and the final netlist
 
    =====  ========  ======  ========  ========  ========  =======================================================
    Chain  Domain    Length  scan_in   scan_out  Polarity  First and last flop
    =====  ========  ======  ========  ========  ========  =======================================================
-   0      clk_spec  1,955   [0]       [0]       inverted  gen_lane[3].u_lane.u_products.cross_real_part[2][16]_reg,
-                                                          gen_lane[3].u_lane.u_cross_ping.read_data[30]_reg
-   1      clk_spec  1,955   [1]       [1]       inverted  gen_lane[3].u_lane.u_products.power_a_part[3][7]_reg,
-                                                          gen_lane[3].u_lane.u_products.power_a_part[2][13]_reg
-   2      clk_spec  1,956   [2]       [2]       true      gen_lane[3].u_lane.u_power_pong.read_data[6]_reg,
-                                                          u_trim_spec.trim_data[337]_reg
-   3      clk_fit   1,774   [3]       [3]       true      u_solver.weight_sum_ring[1][32]_reg,
+   0      clk_spec  1,948   [0]       [0]       true      gen_lane[3].u_lane.u_products.cross_imag_part[2][13]_reg,
+                                                          gen_lane[3].u_lane.u_cross_pong.read_data[34]_reg
+   1      clk_spec  1,949   [1]       [1]       inverted  gen_lane[3].u_lane.cross_sum[47]_reg,
+                                                          gen_lane[3].u_lane.u_products.power_a_part[2][3]_reg
+   2      clk_spec  1,949   [2]       [2]       inverted  gen_lane[3].u_lane.u_products.power_a_part[2][7]_reg,
+                                                          u_reset_control.apb_reset_at_spec_reg
+   3      clk_fit   1,774   [3]       [3]       true      u_solver.weight_sum_ring[0][12]_reg,
                                                           u_reset_control.apb_reset_at_fit_reg
-   4      clk_fit   1,775   [4]       [4]       inverted  u_read_fit.read_data[8]_reg,
-                                                          u_config_fit.config_values[75]_reg
-   5      pclk      181     [5]       [5]       inverted  u_regfile.apb_prdata[5]_reg,
-                                                          u_regfile.apb_prdata[10]_reg
-   6      clk_fit   1,774   [6]       [6]       true      u_config_fit.config_values[31]_reg,
-                                                          u_config_fit.config_values[2]_reg
-   7      clk_fit   1,775   [7]       [7]       inverted  u_config_fit.config_values[11]_reg,
-                                                          u_trim_fit.change_gain[5]_reg
+   4      pclk      181     [4]       [4]       inverted  u_regfile.apb_prdata[23]_reg,
+                                                          u_regfile.apb_prdata[3]_reg
+   5      clk_fit   1,775   [5]       [5]       inverted  u_config_fit.config_values[77]_reg,
+                                                          u_config_fit.config_values[74]_reg
+   6      clk_fit   1,774   [6]       [6]       true      u_config_fit.config_values[35]_reg,
+                                                          u_config_fit.config_values[0]_reg
+   7      clk_fit   1,775   [7]       [7]       inverted  u_trim_fit.change_delay[7]_reg,
+                                                          u_trim_fit.previous_band[311]_reg
    =====  ========  ======  ========  ========  ========  =======================================================
 
-The chains hold 13,145 flops (5,866 in clk_spec, 7,098 in clk_fit, 181 in pclk). The longest chain
-needs 1,956 shift cycles, or 19.6 us at 100 MHz. Each chain stays in one domain, and in shift every domain
+The chains hold 13,125 flops (5,846 in clk_spec, 7,098 in clk_fit, 181 in pclk). The longest chain
+needs 1,949 shift cycles, or 19.5 us at 100 MHz. Each chain stays in one domain, and in shift every domain
 runs on ``scan_clk``, so no lockup latch is needed. No chain ends on a synchronizer stage. The scan shift
 check of the own checks (``make scan_shift``) shifts a pattern through all eight chains of the final
-netlist of run 08 and passes.
+netlist of run 11 and passes, with the lengths and polarities of the table.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,63 +390,63 @@ domain no pulse.
 Clock insertion
 ---------------
 
-The insertion of each tree is measured from its port, with the controller, the root gate and the
-extracted wires included. The flow's report of run 08b on the final database gives the first table.
-Run 08b ran the layout checks alone, so the sign-off command's own clock figures, which are the mean
-arrival at the registers in each mode, come from the sign-off run of run 08. Its wires differ from
-run 08b only by the router's patch shapes, and the timing reports of the two runs are the same.
+The insertion of each tree is measured from its port, with the port buffer, the controller, the root
+gate and the extracted wires included. The first table is the flow's report on the final database of
+run 11, over every register clock pin (the controllers' own flops aside) and every macro clock pin of
+the domain. The second gives the sign-off command's mean clock arrival at the registers in each mode,
+on the same database.
 
-.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 08b)
+.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 11)
 
-   ========  =====  ======  ==========  ==========  =========  ==========  ==========  =========  ======
-   Tree      Run    Sinks   SS min ps   SS max ps   SS skew    FF min ps   FF max ps   FF skew    Budget
-   ========  =====  ======  ==========  ==========  =========  ==========  ==========  =========  ======
-   clk_spec  08b    5,905   312.8       398.1       85.3       160.7       223.6       62.9       350
-   clk_fit   08b    7,105   310.2       338.1       27.9       153.2       181.5       28.4       350
-   pclk      08b    187     131.4       140.2       8.8        65.4        71.4        6.0        350
-   ========  =====  ======  ==========  ==========  =========  ==========  ==========  =========  ======
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
+   Tree      Sinks   SS min ps   SS max ps   SS skew    FF min ps   FF max ps   FF skew    Budget at SS
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
+   clk_spec  5,885   245.9       305.1       59.2       136.1       188.1       52.0       350 / 80
+   clk_fit   7,105   239.2       279.3       40.1       131.3       163.5       32.2       350 / 80
+   pclk      187     139.3       153.3       14.0       69.8        81.1        11.3       350 / 80
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
 
-.. table:: Mean clock arrival at the registers (sign-off command, run 08), in ps
+.. table:: Mean clock arrival at the registers (sign-off command, run 11), in ps
 
    ========  ========  =====  =====  =====
    Mode      Clock     SS     TT     FF
    ========  ========  =====  =====  =====
-   func      clk_spec  331.2  254.1  211.7
-   func      clk_fit   296.2  225.1  186.1
-   func      pclk      123.9  91.8   74.6
-   shift     scan_clk  353.4  267.8  219.8
-   capture   clk_spec  368.4  280.9  232.3
-   capture   clk_fit   331.8  250.9  205.9
-   capture   scan_clk  153.7  114.5  92.4
+   func      clk_spec  245.3  197.4  174.6
+   func      clk_fit   233.8  186.8  164.5
+   func      pclk      135.4  102.5  84.9
+   shift     scan_clk  248.9  191.5  161.1
+   capture   clk_spec  277.2  215.9  183.4
+   capture   clk_fit   266.0  205.7  173.6
+   capture   scan_clk  217.1  161.3  131.0
    ========  ========  =====  =====  =====
 
-In capture the fast clocks pass the pulse gate and the test mux as well, so they arrive 36 to 37 ps
-later at SS than in functional mode. The clk_spec insertion and skew are over their budgets (398.1 ps
-against 350, and 85.3 ps against 80), which is an open item.
+Every tree is within its budgets of 350 ps insertion and 80 ps skew at SS. The macro clock pins arrive
+between 14.7 ps before and 26.2 ps after the mean register arrival of their domain at SS. In capture
+the fast clocks pass the pulse gate and the test mux as well, so they arrive 32 ps later at SS than in
+functional mode.
 
 Open items for test
 -------------------
 
 These items are open at sign-off and affect the test integration. Each has its row in the sign-off
-pending list, except the first, which was found after run 08b.
+pending list. The figures are those of run 11 before the routed ECO.
 
 .. table:: Open test items
 
    ===========================================  ===============================================================
    Item                                         Figure
    ===========================================  ===============================================================
-   Pulse gate test enable on ``scan_en`` in     An extra pulse in 96 of 192 simulated captures, 0.06 to 543 ps
-   the final netlist                            wide (run 08b netlist)
-   Hold in shift on functional D inputs of      −0.18 ns at SS over 166 endpoints (run 08)
-   synchronizers and configuration registers
-   Output hold of ``scan_out[5]`` in shift      −60 ps at SS (run 08)
-   Hold in capture, ``scan_in[5]`` to the pclk  −7 ps at SS, −11 ps at FF, and 40 endpoints at FF by 0.15 ns
-   chain's first flop and other endpoints       in all (run 08)
-   Controller flops on the unbuffered port      5 flops on each of clk_spec and clk_fit (run 08)
-   clocks
-   Bench scan run on the final netlist          Fails from every start (run 08)
+   No buffer tree on ``scan_en``                13,158 pins on the port net, 13,173 pins over the 0.32 ns slew
+                                                limit in every mode and corner, worst 496.1 ns at SS
+   Timed capture simulation on the routed       Fails at all 16 PLL phases, SS and FF, both controllers, in
+   netlist                                      every case of the protocol; cause not analysed
+   Hold in shift on functional D inputs of      −6.4 ps at FF over 27 endpoints, such as
+   synchronizers                                ``u_regfile.fit_config_request_reg`` to the first stage of
+                                                ``u_config_fit.u_request_sync``
+   Setup in capture                             −22.4 ps at SS over 25 endpoints, on the lane product paths of
+                                                the functional mode
    ===========================================  ===============================================================
 
 The shift-mode hold misses on functional D inputs do not disturb the shift, because a scan flop samples
-its scan input while ``scan_en`` is high. The output hold of ``scan_out[5]`` and the capture-mode misses
-affect the tester's patterns directly.
+its scan input while ``scan_en`` is high. Hold in capture and the output hold of the scan outputs in
+shift pass at every corner in run 11.
