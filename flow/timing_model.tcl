@@ -12,10 +12,21 @@ foreach lib [concat $cell_libs([string toupper $corner]) $macro_libs] {
 }
 read_db $results/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $results/final.spef
 
-# The integrating level gives its own drivers, so the ports' driving cells are taken off here.
-set_drive 0 [all_inputs]
+# The integrating level gives its own drivers, so the view is written from a copy of the SDC without
+# the ports' driving cells. set_drive 0 on top of them still left their delay in every arc: on run 11
+# at FF, 6.8 ps of clock to output and 4.5 ps of setup and hold.
+set sdc_copy $results/view_$corner.sdc
+set source [open $::env(SDC_FILE)]
+set copy [open $sdc_copy w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $sdc_copy
+read_spef $results/final.spef
 write_timing_model -library_name ${::env(DESIGN_TOP)}_$corner $results/${::env(DESIGN_TOP)}_$corner.lib
 puts "Wrote $results/${::env(DESIGN_TOP)}_$corner.lib"
