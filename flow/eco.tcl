@@ -50,12 +50,12 @@ set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_design -slew_margin 25 -max_utilization [expr {100 * $max_utilization}]
 set repair_iterations 200
-# Sign-off extracts the wires with its own rules, so the ECO keeps a margin on both checks: 5 ps of
-# setup, and 15 ps of hold, since run 11's sign-off read hold 5 to 6 ps worse than the flow's 10 ps
-# margin at global route left.
+# Keep 5 ps of margin on both checks against sign-off's extraction. On run 11 the extracted wires here
+# gave the same hold misses as sign-off (-5.2 ps over 3 endpoints in func, -6.4 ps over 27 in shift).
+# A 15 ps hold margin asked for 6,531 buffers in run 12, since global route repairs hold to 10 ps.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations $repair_iterations \
   -max_utilization [expr {100 * $max_utilization}]
-set hold_margin 15
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 
 # Legalize the new and resized cells only. Every other cell is locked, so that its wires stay valid.
