@@ -6,7 +6,23 @@ source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Route the nets that eco_route.tcl cleared, around the wires that stay. The router stops with
+# take the wires off the nets of pins that an earlier attempt found without an access point
+set clear_pins [expr {[info exists ::env(ECO_CLEAR_PINS)] ? $::env(ECO_CLEAR_PINS) : ""}]
+foreach pin [regexp -all -inline {\S+} $clear_pins] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "No instance for the pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "Routing [$net getName] again for the pin $pin"
+}
+
+# Route the nets that eco.tcl cleared, around the wires that stay. The router stops with
 # DRT-0206 on a net whose wires do not join all its pins.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 detailed_route \
