@@ -545,12 +545,36 @@ def main():
                 return low, high
             instance, pin = source_instance, source_pin
 
+    # Name each mux input by its role: A1 and B1 the clocks, A2 the inverted select and B2 the select.
+    # Timing repair may swap the two inputs of an AND pair (run 12 has the clk_fit test mux's capture
+    # clock on A2), so the roles come from the nets: the select inverter's output in pair A, and the
+    # clock in pair B, since the select there can come from another leaf of the scan_en tree than the
+    # inverter's input.
+    def mux_roles(mux, clock_b):
+        pins = cells[mux][1]
+        inverter = f"{mux.rsplit('.', 1)[0]}.u_select_inv"
+        if inverter not in cells:
+            fail(f"no select inverter {inverter} beside {mux}")
+        select_n = net_name(cells[inverter][1]["Y"])
+        on_select = [pin for pin in ("A1", "A2") if net_name(pins[pin]) == select_n]
+        on_clock = [pin for pin in ("B1", "B2") if net_name(pins[pin]) == clock_b]
+        if len(on_select) != 1 or len(on_clock) != 1:
+            fail(f"{mux}: {len(on_select)} pins of pair A on {select_n}, {len(on_clock)} of pair B on {clock_b}")
+        return {"A1": "A2" if on_select[0] == "A1" else "A1", "A2": on_select[0],
+                "B1": on_clock[0], "B2": "B2" if on_clock[0] == "B1" else "B1"}
+
     mode_mux = f"{controller}.u_mode_mux.u_mux"
     test_mux = f"{controller}.u_test_mux.u_mux"
+    test_roles = mux_roles(test_mux, "scan_clk")
+    mode_roles = mux_roles(mode_mux, net_name(cells[test_mux][1]["Y"]))
+    for mux, roles in ((mode_mux, mode_roles), (test_mux, test_roles)):
+        swapped = [f"{role} on {pin}" for role, pin in roles.items() if role != pin]
+        if swapped:
+            print(f"{mux}: inputs swapped by the layout, {', '.join(swapped)}")
     paths = {
-        "FUNC": {mode_mux: "A1"},
-        "CAPTURE": {mode_mux: "B1", test_mux: "A1"},
-        "SHIFT": {mode_mux: "B1", test_mux: "B1"},
+        "FUNC": {mode_mux: mode_roles["A1"]},
+        "CAPTURE": {mode_mux: mode_roles["B1"], test_mux: test_roles["A1"]},
+        "SHIFT": {mode_mux: mode_roles["B1"], test_mux: test_roles["B1"]},
     }
     points = {"CONTROLLER": (mode_mux, "Y"), "ROOT": (root_gate, "GCLK"), "LEAF": (leaf, "CLK")}
     bounds = {}
@@ -566,7 +590,7 @@ def main():
 
     # time scan_en and scan_clk to the test mux, whose skew sets the spacing that the tester needs
     for pin, signal in (("B2", "scan_en"), ("B1", "scan_clk")):
-        low, high = arrival((test_mux, pin), {})
+        low, high = arrival((test_mux, test_roles[pin]), {})
         for edge in ("rise", "fall"):
             bounds[("mux", pin.lower(), signal, edge)] = (low[edge], high[edge])
 
@@ -586,7 +610,7 @@ def main():
         handle.write(f"`define PROBE_ROOT dut.{names[root_gate]}.GCLK\n")
         handle.write(f"`define PROBE_LEAF dut.{names[leaf]}.CLK\n")
         for pin in ("A1", "A2", "B1", "B2"):
-            handle.write(f"`define PROBE_MUX_{pin} dut.{names[test_mux]}.{pin}\n")
+            handle.write(f"`define PROBE_MUX_{pin} dut.{names[test_mux]}.{test_roles[pin]}\n")
         for point_name in points:
             handle.write(f"`define {point_name}_BOUNDS {bounds[point_name]}\n")
         handle.write(f'`define LEAF_NAME "{leaf}"\n')
