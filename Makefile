@@ -141,12 +141,11 @@ KEY_cts_repair := $(call key,flow/cts_repair.tcl $(MODE_FILES) $(COMMON),$(KEY_s
 KEY_global_route := $(call key,flow/global_route.tcl $(MODE_FILES) $(COMMON),$(KEY_cts_repair))
 KEY_detail_route := $(call key,flow/detail_route.tcl $(COMMON),$(KEY_global_route))
 KEY_eco := $(call key,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.sh flow/eco_detail_route.tcl flow/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_detail_route))
-KEY_eco2 := $(call key,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.sh flow/eco_detail_route.tcl flow/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_eco) second round)
-KEY_fill := $(call key,flow/fill.tcl $(COMMON),$(KEY_eco2))
+KEY_fill := $(call key,flow/fill.tcl $(COMMON),$(KEY_eco))
 KEY_final := $(call key,flow/final.tcl flow/clock_report.tcl flow/stream_gds.py $(SDC_FILE) $(COMMON),$(KEY_fill))
 KEY_views := $(call key,flow/timing_model.tcl $(SDC_FILE) $(COMMON),$(KEY_final))
 
-BACK_END_STAGES := scan_stitch cts scan_reorder cts_repair global_route detail_route eco eco2 fill final views
+BACK_END_STAGES := scan_stitch cts scan_reorder cts_repair global_route detail_route eco fill final views
 
 .PHONY: back_end route handoff signoff $(BACK_END_STAGES) $(addprefix redo_,$(BACK_END_STAGES))
 
@@ -190,24 +189,7 @@ $(call stamp,eco): | $(call stamp,detail_route)
 	  && CHECKPOINT=5_3_eco.odb SPEF=eco_output.spef $(OPENROAD) flow/eco_extract.tcl \
 	  && $(OPENROAD) flow/eco_report.tcl; })
 
-# Second ECO round on the first round's routed database and extraction, since the first round's new
-# wires move its timing (run 12: setup +5.0 ps on the router's estimate, -12.4 ps once routed). The
-# same scripts run in a results folder of their own, whose inputs are links to the first round's
-# outputs, and the routed result comes back as 5_4_eco.odb.
-ECO2 := $(BUILD)/eco2
-$(call stamp,eco2): | $(call stamp,eco)
-	$(call run_stage,eco2,{ rm -rf $(ECO2) && mkdir -p $(ECO2)/results $(ECO2)/reports $(ECO2)/logs \
-	  && ln -s $(abspath $(RESULTS))/5_3_eco.odb $(ECO2)/results/5_2_detail_route.odb \
-	  && ln -s $(abspath $(RESULTS))/eco_output.spef $(ECO2)/results/eco_input.spef \
-	  && for mode in func shift capture; do ln -s $(abspath $(RESULTS))/resolved_$$mode.sdc $(ECO2)/results/ || exit 1; done \
-	  && export RESULTS_DIR=$(ECO2)/results REPORTS_DIR=$(ECO2)/reports \
-	  && $(OPENROAD) flow/eco.tcl && LOGS_DIR=$(ECO2)/logs flow/eco_route.sh "$(OPENROAD)" \
-	  && CHECKPOINT=5_3_eco.odb SPEF=eco_output.spef $(OPENROAD) flow/eco_extract.tcl \
-	  && $(OPENROAD) flow/eco_report.tcl \
-	  && cp $(ECO2)/results/5_3_eco.odb $(RESULTS)/5_4_eco.odb \
-	  && for report in scenes_eco_before scenes_eco_after eco_route; do cp $(ECO2)/reports/$$report.txt $(REPORTS)/$${report/eco/eco2}.txt || exit 1; done; })
-
-$(call stamp,fill): | $(call stamp,eco2)
+$(call stamp,fill): | $(call stamp,eco)
 	$(call run_stage,fill,$(OPENROAD) flow/fill.tcl)
 
 $(call stamp,final): | $(call stamp,fill)
