@@ -143,6 +143,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 132,837
      - not read
+   * - `12-scan-enable-tree-and-routed-eco`_
+     - c6d5ac6
+     - routed ECO, fill, final and hand-off views; make signoff (SIGNOFF FAIL on slack)
+     - −12.4 (func and capture at SS, sign-off)
+     - not read
+     - −3.2 (shift at FF, sign-off, one port path)
+     - 0
+     - 0 router violations
+     - 134,528
+     - 16,900.8 (sign-off)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -154,3 +164,4 @@ standard-cell area without macros, taps or fill.
 .. _08-frozen-rtl-to-signoff: 08-frozen-rtl-to-signoff.rst
 .. _09-designed-clock-tree: 09-designed-clock-tree.rst
 .. _10-closure-trees-and-hold: 10-closure-trees-and-hold.rst
+.. _12-scan-enable-tree-and-routed-eco: 12-scan-enable-tree-and-routed-eco.rst

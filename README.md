@@ -10,94 +10,89 @@ project's own Yosys and OpenROAD Tcl flow. The specification is [doc/specificati
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the plan's review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed band_aligner of run 11 with fill, the 16 accumulator macros in four lane rows and the FIFO macro east of them](doc/layout.png)
+![Routed band_aligner of run 12 with fill, the 16 accumulator macros in four lane rows and the FIFO macro east of them](doc/layout.png)
 
-The picture is scripts/layout_picture.py on run 11's final DEF (`PICTURE_DEF=final.def`).
+The picture is scripts/layout_picture.py on run 12's final DEF (`PICTURE_DEF=final.def`).
 
-The fast clock trees of run 11, one colour for each level from the controller (black) to the leaves:
+The fast clock trees of run 12, one colour for each level from the controller (black) to the leaves:
 [clk_spec](doc/clock_tree_spec.png) and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`).
 
-**Status: not signed off.** The RTL is frozen. Run 11 (commit 94b4981) built it from synthesis through
-detailed routing on the fixed outline of the specification (section "Floorplan"), and it is the
-closure run. Its routed database went through fill and the final views without the routed ECO, and
-the sign-off command and the project's own checks were run on that by hand. The ECO stage was still
-running when this was written, so no `make signoff` has finished on run 11 and no runs/signoff.csv
-has been recorded from it. Figures come from run 11 unless a row names another run. The run records
-are in [runs/](runs/README.rst), and every open item has its row in [signoff/pending](signoff/pending).
+**Status: not signed off.** The RTL is frozen. Run 12 is the closure run: the flow of commit c6d5ac6
+on the fixed outline of the specification (section "Floorplan"), through the routed ECO, fill, the
+final and hand-off views, and `make signoff`, which recorded runs/signoff.csv. Its stages up to global
+placement came from run 11, whose stage keys are the same. The sign-off command gives SIGNOFF FAIL
+on slack alone: 7 setup endpoints at SS miss by up to 12.4 ps and one shift hold endpoint at FF by
+3.2 ps. A clean checkout has not been built end to end for this run. Later commits change only the
+timed capture check's extractor (commit 18edf02), the documents and the pending list, and drop a
+second ECO round that did not run (commit 6894b51). Figures come from run 12 unless a row names
+another run. The run records are in [runs/](runs/README.rst), and every open item has its row in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Insertion delay from the port, SS | 350 ps | clk_spec 305.1, clk_fit 279.3, pclk 153.3 ps | make targets, run 11 routed database before the ECO |
-| Skew per domain, macro pins included, SS | 80 ps | clk_spec 59.2, clk_fit 40.1, pclk 14.0 ps | make targets, run 11 routed database before the ECO |
-| Setup, every mode, SS | 0 ns | flow report on the extracted wires −22.4 ps over 25 endpoints in func and capture | flow, run 11 before the ECO |
-| Hold, every mode, FF | 0 ns | flow report −5.2 ps over 3 endpoints in func, −6.4 ps over 27 in shift | flow, run 11 before the ECO |
-| Hold buffers | none set | 3,763 (6,225 in run 08) | flow, run 11 |
-| SLVT share | at most 28% | 6.5% | make targets, run 11 |
-| Utilization | 52% at the floorplan | 51.7% at the floorplan, 56.4% routed | make targets, run 11 |
-| Placed cells | estimate 50,000, corrected plan 126,000 at LANES 4 (specification, Planned size) | 132,837 standard cells routed | make targets, run 11 |
-| Static IR drop | 2% per rail | VDD 1.43%, VSS 1.63%, estimate | sign-off ir, run 11 before the ECO |
+| Insertion delay from the port, SS | 350 ps | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | make targets, run 12 |
+| Skew per domain, macro pins included, SS | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | make targets, run 12 |
+| Setup, every mode, SS | 0 ns | −12.4 ps over 7 endpoints in func and capture | sign-off slack, run 12 |
+| Hold, every mode, FF | 0 ns | −3.2 ps on 1 endpoint in shift (scan_in[0]); func and capture pass | sign-off slack, run 12 |
+| Slew, capacitance | Liberty and 0.32 ns | pass (run 11: 13,173 pins on the unbuffered scan_en) | sign-off electrical, run 12 |
+| Hold buffers | none set | 4,264 (3,763 in run 11 before its ECO, 6,225 in run 08) | flow, run 12 |
+| SLVT share | at most 28% | 6.7% | make targets, run 12 |
+| Utilization | 52% at the floorplan | 51.7% at the floorplan, 57.2% routed | make targets, run 12 |
+| Placed cells | estimate 50,000, corrected plan 126,000 at LANES 4 (specification, Planned size) | 134,528 standard cells routed | make targets, run 12 |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.64%, estimate | sign-off ir, run 12 |
 | Throughput | 4 bins per clk_spec cycle | 4.000 | bench test=workload |
 | Fit time at LANES 4 | 15,700 clk_fit cycles | 10,856 | bench test=workload |
-| Controller capture pulses, zero delay | exactly 2 per capture | pass, RTL and final netlist | make occ_capture, run 11 |
-| Controller capture pulses, routed delays | exactly 2 per capture, no runt | FAIL at every PLL phase, both controllers, SS and FF | make occ_timed, run 11 |
-| Scan shift | every chain | 8 of 8 chains shift, 13,125 flops | make scan_shift, run 11 |
-| Known outputs after reset (R7) | no X | none | make four_state, run 11 |
-| Idle-to-full standard-cell power, TT | at most 15% | 1.1%, estimate | make power_ratio, run 08 (not run on run 11) |
-| Sign-off | SIGNOFF PASS | not signed off, see "Sign-off of run 11" below | signoff run by hand on run 11 before the ECO |
+| Controller capture pulses, zero delay | exactly 2 per capture | pass, RTL and final netlist | make occ_capture, run 12 |
+| Controller capture pulses, routed delays | exactly 2 per capture, no runt | pass, 64 of 64 runs, 176 of 176 captures per corner and domain | make occ_timed at commit 18edf02 on run 12's netlist and SDF |
+| Scan shift | every chain | 8 of 8 chains shift, 13,125 flops | make scan_shift, run 12 |
+| Known outputs after reset (R7) | no X | none | make four_state, run 12 |
+| Idle-to-full standard-cell power, TT | at most 15% | 1.5%, estimate | make power_ratio, run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack, see below | make signoff, run 12 |
 
 Power and IR figures rest on the macros' typical-only views and the stated macro power, so they are
 estimates.
 
-## Sign-off of run 11
+## Sign-off of run 12
 
-The sign-off command ran in full, by hand, on run 11's routed database with fill and the final views
-but without the routed ECO (`signoff run signoff/band_aligner.toml`, configuration of commit 94b4981).
-Its checks gave:
+`make signoff` ran the sign-off command in full with `--record` on run 12's final database, beside the
+project's own checks.
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, equiv, bench, placement, coverage, mutants, gatesim, grid, lvs, drc, power, parasitics, corners, macros, rtl, exceptions, sdc | PASS |
-| ir | PASS: VDD 1.43%, VSS 1.63% against 2% (3.84% and 3.87% in run 08), estimate |
-| slack | FAIL: setup −22.4 ps over 25 endpoints in func and capture at SS; hold at FF −5.2 ps over 3 endpoints in func and −6.4 ps over 27 in shift; hold in capture and output hold in shift now pass |
-| clocks, constrained | FAIL only because two pending rows (clock slew, capture crossings) no longer match a miss; those rows are removed |
-| crossings | FAIL on the scan outputs in the functional mode; with the entry of commit c353fc4 the check passes on the same netlist (`--only crossings`) |
-| routing, goals | PASS |
-| electrical | FAIL: 13,173 pins over the 0.32 ns slew limit, worst 496 ns. scan_en drives all 13,158 scan-enable pins straight from its port, because every mode holds it constant by case analysis and the repair skips constant nets |
-| record | FAIL: no runs/signoff.csv from a full run with `--record` |
-| levels, faults | N/A |
+| lock, design, size, structure, placement, bench, equiv, coverage, mutants, grid, crossings, lvs, macros, drc, parasitics, corners, power, gatesim, rtl, clocks, constrained, exceptions, sdc, ir | PASS |
+| slack | FAIL: setup −12.4 ps at SS over 7 endpoints in func and capture (lane 1 product paths); hold −3.2 ps at FF on scan_in[0] to a chain's first scan input in shift; functional hold now passes |
+| electrical | FAIL only on its stale pending row: the scan_en slew misses are gone, and the row is removed |
+| record | FAIL only on its stale pending row: runs/signoff.csv is recorded, and the row is removed |
+| frozen, antenna, rebuilt, levels, faults | N/A |
 
-The verdict was SIGNOFF FAIL (23 passed; failed: crossings, slack, clocks, constrained, record; open: electrical).
-
-The setup and hold misses are what the routed ECO stage repairs. That stage ran on run 11 afterwards
-(321 cells added, 645 nets routed again, 0 router violations), but the sign-off command has not been run
-on its result.
+The verdict was SIGNOFF FAIL (26 passed; failed: slack, electrical, record). The own checks passed
+except the timed capture simulation, which failed in that run on a pin swap in the clk_fit test mux
+that the bench misread, and passes on the same netlist with the extractor of commit 18edf02
+([runs/12-scan-enable-tree-and-routed-eco.rst](runs/12-scan-enable-tree-and-routed-eco.rst)).
 
 ## What is closed and what is open
 
-Closed since run 08, on run 11's routed database: the clock trees (insertion and skew in every domain,
-with the trees designed to a per-level budget from the sink map), DRC (the three-times-width trunk
-rule ended M6.W.3), routing, LVS, static IR drop, the rtl check (synthesis keeps the memories' flop
-names), the gate-level bench with the netlist-aware scan run, the clocks, constrained, exceptions and
-sdc checks, hold in capture and output hold in shift, the fixed outline and the corrected planned size,
-and the bench's long reset sweeps. The crossings check passes with the scan_out entry of commit
-c353fc4. The hold buffers fell from 6,225 to 3,763 with the chains ordered by clock leaf.
+Closed on run 12: the clock trees (insertion and skew in every domain), DRC, routing, LVS, static IR
+drop, the rtl check, the gate-level bench, crossings, clocks, constrained, exceptions and sdc,
+functional and capture hold, the slew on scan_en (buffer tree built at placement repair), the timed
+capture simulation (with the current extractor), the power ratio on the closing run, the record,
+the fixed outline and the corrected planned size. The probe bench observes the FIFO-word reset aims
+inside the design and preloads the saturated-beat counter below bit 30, and fails on that bit's
+mutant (runs/long-bench.rst). The sign-off mutant count still lists that mutant as its one survivor
+(29 of 30, above the bar), since the sign-off bench cannot reach inside the design.
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
-- Setup and hold on run 11 before the routed ECO (figures above). The ECO's own result has not been
-  through sign-off.
-- Slew on scan_en, which has no buffer tree in run 11 (13,158 loads on the port).
-- The timed capture simulation fails on run 11's routed netlist at every PLL phase for both
-  controllers (extra pulses, runts and test mux selects that change with the capture clock), while the
-  zero-delay capture check passes. The cause is not analysed.
+- Setup at SS, −12.4 ps over 7 endpoints in func and capture. The routed ECO repaired them to +5.0 ps
+  on the global router's estimate, and the routed wires took about 17 ps back. A second ECO round on
+  the routed ECO database stopped with RSZ-0074 and was dropped.
+- Hold at FF in shift, −3.2 ps on scan_in[0]. Sign-off ties the port budget to another register of
+  the extracted final tree than the flow, which resolves it at the clock tree stage.
 - The early sign-off run in CI, on the placed database before the chains are stitched, cannot match
   the scan-port bounds of the functional and capture modes.
-- The sign-off bench times its FIFO-word reset aims from the rates, and bit 30 of the saturated-beats
-  counter survives the mutants. Both are described in their rows.
-- No `make signoff` has finished on run 11, so runs/signoff.csv has not been recorded, and the power
-  ratio has not been measured on run 11.
+- Release 1.0 is not made, because the block is not signed off.
 
 ## Using it
 
@@ -120,8 +115,8 @@ command, which is the project's sign-off.
 
 Each stage saves its checkpoint in `build/flow/results/` and is redone only when the content of its
 inputs changes. `.ci/run` installs what CI needs and calls `make ci`. A whole `make signoff` takes about
-four hours on this machine at twelve threads: in run 11, global routing took 65 minutes and detailed
-routing 66, and the sign-off command takes about half an hour more.
+three hours on this machine at twelve threads: in run 12, global routing took 27 minutes, detailed
+routing 25 and the routed ECO 35, and the sign-off command about 45 minutes more.
 
 ## Layout of the repository
 
