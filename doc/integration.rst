@@ -5,9 +5,9 @@ Band aligner integration
 from the channelizer on its west edge, drives the 384-bit trim bus to the fractional-delay filters and
 mixers from its east edge, and has its APB4 port, resets, clocks and test pins on the south edge. It
 runs on three asynchronous clocks (clk_spec at 1.125 GHz, clk_fit at 900 MHz and pclk at 100 MHz) and
-on ``scan_clk`` in test. The figures below are those of run 11 (commit 94b4981), taken from its routed
-database before the routed ECO, which is the last layout that went through the sign-off command. That
-layout is not signed off, and the open items are listed at the end.
+on ``scan_clk`` in test. The figures below are those of run 12 (commit c6d5ac6), taken from its final
+database after the routed ECO, which went through the full sign-off command. That layout is not signed
+off, and the open items are listed at the end.
 
 Hand-off views
 --------------
@@ -98,12 +98,12 @@ Clocks
 
 The three functional clocks are asynchronous to each other, and every crossing is inside the block. Each
 fast clock port drives one port buffer at its pin (``clock_port_spec`` and ``clock_port_fit``,
-BUFx16f_ASAP7_75t_SL), which feeds the clock controller. With the extracted wires of run 11, the input
-capacitance at SS is 1.9 to 2.5 fF on ``clk_spec`` and ``clk_fit``, 6.0 to 6.1 fF on ``pclk`` and 7.3 to
-7.7 fF on ``scan_clk``. The ``pclk`` port drives the pclk mux directly, through 5.6 fF of wire. No
-timing views were written from run 11's layout, so its Liberty clock paths are not given here. The
-measured insertion of each tree is tabulated in "Band aligner test integration" (section "Clock
-insertion").
+BUFx16f_ASAP7_75t_SL), which feeds the clock controller. With the extracted wires of run 12, the input
+capacitance at SS is 1.9 to 2.5 fF on ``clk_spec`` and ``clk_fit``, 6.8 fF on ``pclk`` and 7.5 to 8.0 fF
+on ``scan_clk``. The ``pclk`` port drives the pclk mux directly, through 6.3 fF of wire. The timing views
+of run 12 were written from its final database, but the clock paths in their Liberty files were not
+measured for this guide. The measured insertion of each tree is tabulated in "Band aligner test
+integration" (section "Clock insertion").
 
 Port timing by mode
 -------------------
@@ -113,7 +113,7 @@ as reference pin the clock pin of the register that lies nearest that mean. An i
 therefore means that the data must be stable at the pin from 355 ps after the clock edge, as the block's
 registers see it on average, until the next such edge. An output delay of 400 ps means that the block
 drives each new value at least 400 ps before the next mean edge, and the minimum of 0 that it holds the
-old value until that edge. In run 11 the mean arrival at SS was 245.3 ps for clk_spec and 135.4 ps for
+old value until that edge. In run 12 the mean arrival at SS is 249.6 ps for clk_spec and 138.3 ps for
 pclk. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF in every mode.
 
 .. table:: Port budgets (max / min delay)
@@ -246,7 +246,7 @@ The chip grid must meet every M9 strap of both nets over its length, for example
 at the same x positions, because the block's drop figure assumes an ideal supply at each M9 pin shape.
 The M8 straps are pins too, but the drop figure assumes a supply on M9 alone.
 
-.. table:: Power and static drop (sign-off command, run 11, TT, full-load workload)
+.. table:: Power and static drop (sign-off command, run 12, TT, full-load workload)
 
    ====================  ================  ==================================================
    Figure                Value             Basis
@@ -257,13 +257,13 @@ The M8 straps are pins too, but the drop figure assumes a supply on M9 alone.
    Macros                145.4 mW          Estimate: 104.4 mW from their typical-only
                                            Liberty, plus the stated 2.5 mW per 128x64 macro
                                            and 1 mW for the FIFO (41.0 mW in all)
-   Static drop on VDD    1.43% (10.0 mV)   Estimate, at the power above
-   Static drop on VSS    1.63% (11.4 mV)   Estimate, at the power above
+   Static drop on VDD    1.41% (9.9 mV)    Estimate, at the power above
+   Static drop on VSS    1.64% (11.5 mV)   Estimate, at the power above
    ====================  ================  ==================================================
 
 The requirement is 2% per rail. In a hierarchy that limit is shared out between the levels, because
 their drops add. The chip's own drop down to the block's M9 pins comes on top of the block's, so it must
-stay within 0.37% on VSS and 0.57% on VDD for the 2% to hold at the block's cells.
+stay within 0.36% on VSS and 0.59% on VDD for the 2% to hold at the block's cells.
 
 Registers
 ---------
@@ -281,27 +281,27 @@ Open items
 ----------
 
 The block is not signed off. Each item below has its row in the sign-off pending list. The figures
-come from run 11, on its routed database before the routed ECO, where the sign-off command passes DRC,
-LVS, routing, static IR drop and the gate-level bench, and the clock targets are met. The routed ECO of
-run 11 repairs setup and hold but has not been through sign-off.
+come from run 12, on its final database after the routed ECO. There the sign-off command passes 26
+checks, among them clocks, crossings, DRC, LVS, routing, static IR drop, RTL and the gate-level bench,
+and the clock targets are met. It fails on slack. The electrical and record checks fail only on their
+pending rows, which no longer match a miss.
 
 .. table:: Open items
 
    ===============================================  ====================================================
    Item                                             Figure
    ===============================================  ====================================================
-   Setup at SS in func and capture                  −22.4 ps over 25 of 27,627 endpoints
-   Hold at FF in the functional mode                −5.2 ps over 3 of 27,619 endpoints
-   Hold at FF in shift                              −6.4 ps over 27 of 27,393 endpoints
-   Slew on ``scan_en``                              13,173 pins over 0.32 ns in every mode and corner,
-                                                    worst 496.1 ns at SS, because the port drives its
-                                                    13,158 pins with no buffer tree
-   Timed capture simulation                         Fails at all 16 PLL phases, SS and FF, both
-                                                    controllers; cause not analysed
-   Sign-off record                                  No recorded run yet
+   Setup at SS in func and capture                  −12.4 ps over 7 of 27,627 endpoints, on the
+                                                    product paths of lane 1
+   Hold at FF in shift                              −3.2 ps on 1 of 27,393 endpoints, from
+                                                    ``scan_in[0]`` to the scan input of the first flop
+                                                    of chain 0. The flow and the sign-off command
+                                                    place that port's budget against different
+                                                    references
    FIFO-word reset aims of the sign-off bench       Timed from the rates; exact aims observed only in
                                                     the probe runs outside sign-off
    ===============================================  ====================================================
 
-From run 12 on, the placement repair builds a buffer tree on ``scan_en`` and ``test_mode``. The timing that
-this asks of the tester is given in "Band aligner test integration" (section "Test enables").
+The placement repair builds a buffer tree on ``scan_en`` and ``test_mode``, so the slew on both pins is
+within its limit. The timing that the trees ask of the tester is given in "Band aligner test
+integration" (section "Test enables").

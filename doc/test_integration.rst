@@ -9,8 +9,8 @@ every functional flop by a mux-D scan flop and stitches eight chains, each insid
 domain receives exactly one launch and one capture pulse of its own PLL clock, and the pclk flops
 capture on ``scan_clk``.
 
-The cell and instance names below are those of the final netlist of run 11 (commit 94b4981), taken from
-its routed database before the routed ECO. They are flat names, written in Verilog as escaped
+The cell and instance names below are those of the final netlist of run 12 (commit c6d5ac6), taken from
+its final database after the routed ECO. They are flat names, written in Verilog as escaped
 identifiers (``\u_occ_spec.u_test_mux.u_mux``). The behaviour of each block is specified in the
 specification (section "Clocking, resets and registers"), and the test pins are tabulated in the
 interface description (section "Test pins by mode").
@@ -38,7 +38,7 @@ Clock controllers
 
 ``u_occ_spec`` (on clk_spec) and ``u_occ_fit`` (on clk_fit) are two instances of ``clock_controller``.
 Both are placed at the south edge next to the ``clk_spec`` and ``clk_fit`` pins (x = 103.404 and
-105.324 um), with their cells' origins between x = 99.7 and 105.6 um and between y = 6.2 and 10.0 um.
+105.324 um), with their cells' origins between x = 99.7 and 105.6 um and between y = 6.2 and 10.5 um.
 Each PLL port first passes a port buffer at its pin (``clock_port_spec`` and ``clock_port_fit``,
 BUFx16f_ASAP7_75t_SL), which drives the controller.
 
@@ -91,14 +91,20 @@ In ``u_occ_fit`` the three ties are ``u_pulse_gate.u_icg_35``, ``gen_stage[0].u_
    ==========  =========  ===============================================  ===============================================
    clk_pll     in         ``clock_port_spec_out``, from the ``clk_spec``   ``clock_port_fit_out``, from the ``clk_fit``
                           port through ``clock_port_spec``, to the mode    port through ``clock_port_fit``, the same way,
-                          mux and the pulse gate. The own flops take it    with ``rebuffer31365`` (``net31365``) to the
-                          through ``rebuffer31340`` (BUFx2_ASAP7_75t_L,    own flops
-                          ``net31340``)
+                          mux and the pulse gate. The own flops take it    with ``rebuffer32513`` (``net32513``) to the
+                          through ``rebuffer32487`` (BUFx2_ASAP7_75t_L,    own flops
+                          ``net32487``)
    scan_clk    in         ``scan_clk`` port, no buffer                     The same net, which also feeds the pclk mux
                                                                            through two delay cells
-   test_mode   in         ``test_mode`` port                               ``test_mode`` port
-   scan_en     in         ``scan_en`` port, to the synchronizer and the    ``scan_en`` port, the same pins
-                          test mux (select and ``B2``)
+   test_mode   in         ``net30343``, from the ``test_mode`` port        The same net
+                          through ``input30343`` (BUFx4_ASAP7_75t_L)
+   scan_en     in         Leaves of the ``scan_en`` tree: ``net31285``     ``net31296`` to the synchronizer, and
+                          from ``load_slew31285`` (BUFx16f_ASAP7_75t_R)    ``net31299`` to the test mux select and
+                          to the synchronizer, ``net31296`` from           ``B2``
+                          ``fanout31296`` (BUFx2_ASAP7_75t_L) to the
+                          test mux select, and ``net31299`` from
+                          ``load_slew31299`` (BUFx12f_ASAP7_75t_R) to
+                          the test mux ``B2``
    clk_out     out        ``clk_spec_free``                                ``clk_fit_free``
    ==========  =========  ===============================================  ===============================================
 
@@ -116,7 +122,7 @@ period after the fall, the timing in the table follows.
 .. table:: Capture pulses of one controller, in periods T of its own PLL clock
 
    =============================================  ===========  ===========  ====================
-   Event after the fall of scan_en                Nominal      Late stage   Measured, run 11
+   Event after the fall of scan_en                Nominal      Late stage   Measured, run 12
    =============================================  ===========  ===========  ====================
    First pulse rises                              3 T to 4 T   4 T to 5 T   3.00 T to 3.99 T
    Second pulse rises                             4 T to 5 T   5 T to 6 T   4.00 T to 4.99 T
@@ -128,7 +134,7 @@ period after the fall, the timing in the table follows.
 For clk_spec (T = 0.8889 ns) the first pulse rises 2.67 to 4.44 ns after the fall and the last one ends
 within 5.78 ns. For clk_fit (T = 1.1111 ns) these figures are 3.33 to 5.56 ns and 7.22 ns. The measured
 column is the capture check of the own checks (``make occ_capture``) on the RTL and the synthesized
-netlist of run 11, at 16 PLL phases and six captures each. Its simulation has no metastability, so the
+netlist of run 12, at 16 PLL phases and six captures each. Its simulation has no metastability, so the
 late case does not occur there.
 
 The two controllers run independently, so the clk_spec and clk_fit pulses of one capture are not
@@ -157,8 +163,8 @@ The chip's test controller must keep these rules. The figures hold at the nomina
    slower PLL clock between two captures
    ``scan_clk`` pulses in the capture window clock the     One pulse for each pclk capture, with
    pclk flops only                                         ``scan_clk`` low at both edges of ``scan_en``
-   ``scan_en`` settles at every scan-enable pin before     Insertion of the ``scan_en`` tree, given
-   the next ``scan_clk`` edge and, after it falls, before  from run 12 (see "Test enables")
+   ``scan_en`` settles at every scan-enable pin before     Insertion of the ``scan_en`` tree, 0.82 ns
+   the next ``scan_clk`` edge and, after it falls, before  at SS in run 12 (see "Test enables")
    the first capture pulse
    ``scan_en`` is low and ``test_mode`` is low in          Static
    functional mode
@@ -167,14 +173,14 @@ The chip's test controller must keep these rules. The figures hold at the nomina
 The capture window of 8.9 ns leaves the latest clk_fit pulse at least 1.67 ns (1.5 periods) to end
 before ``scan_en`` rises, and the latest clk_spec pulse at least 3.1 ns. In the controller as designed,
 the gated PLL clock has been low for more than two periods when ``scan_en`` falls, so you can drop
-``scan_en`` at any point of the PLL phase, and the final netlist of run 11 keeps this (see "Pulse gate
+``scan_en`` at any point of the PLL phase, and the final netlist of run 12 keeps this (see "Pulse gate
 test enable" below). The PLL clocks may be stopped during shift, because the chains shift on
 ``scan_clk`` alone, but they must be running again for the 3 periods before ``scan_en`` falls.
 
-The 200 ps spacing is meant to cover the path from the ``scan_en`` pin to each test mux select, which
-took up to about 50 ps in the routed layout of run 08b. In run 11 that path is far longer, and how the
-test enables reach the rest of the block, and what that asks of the tester, is described in "Test
-enables". The timed capture check runs the protocol's closest spacing of 200 ps on both edges.
+The 200 ps spacing is meant to cover the path from the ``scan_en`` pin to each test mux, which took up
+to about 50 ps in the routed layout of run 08b. In run 12 that path passes the ``scan_en`` tree and takes
+up to 220.0 ps at SS, so the margin is small (see "Test enables"). The timed capture check runs the
+protocol's closest spacing of 200 ps on both edges.
 
 The pclk flops capture on ``scan_clk`` pulses inside the window, and the fast domains on their PLL
 pulses. Paths between the register file and the fast domains are not captured at speed, so the ATPG
@@ -211,12 +217,12 @@ when ``scan_en`` falls during it, and the test mux would send that runt into the
 netlist of run 08b had both pulse gates on ``scan_en`` and gave that extra pulse in about half of the
 simulated captures.
 
-In the final netlist of run 11, ``u_occ_spec.u_pulse_gate.u_icg/SE`` is on ``net38`` from its own tie
+In the final netlist of run 12, ``u_occ_spec.u_pulse_gate.u_icg/SE`` is on ``net38`` from its own tie
 (``u_occ_spec.u_pulse_gate.u_icg_38``, TIELOx1_ASAP7_75t_L), and ``u_occ_fit.u_pulse_gate.u_icg/SE`` is on
 ``net35`` from ``u_occ_fit.u_pulse_gate.u_icg_35``. The flow's floorplan check fails a database in which
 either pulse gate's test enable is not tied low. The sign-off bench's scan run, which counts the pulses
-of both controllers in every capture, passes on this netlist at zero delay from all four start states.
-The timed capture simulation of the same netlist still fails (see "Open items for test").
+of both controllers in every capture, passes on this netlist at zero delay from all four start states,
+and the timed capture check passes on it at SS and FF (see "Test enables").
 
 Test enables
 ------------
@@ -226,28 +232,40 @@ high, capture: ``scan_en`` low and ``test_mode`` high), so no timing check of th
 of the flow covers their paths into the block, and no slack figure contains their delay. The tester
 timing of these two pins therefore rests on the rules of this section.
 
-In run 11, ``scan_en`` drove its 13,158 pins straight from the port, with no buffer: the scan-enable
-pins of 13,125 scan flops and 27 clock gates, and six pins in the two controllers. Its load at SS is
-12.5 to 15.8 pF (10.5 to 13.8 pF of pins and 2.0 pF of wire), and the sign-off slew at the scan-enable
-pins is 496.1 ns at SS, 507.3 ns at TT and 537.4 ns at FF. ``test_mode`` drives its eight pins (both mode
-muxes, the pclk mux and both root gates) from the port, with a load of 41.0 to 42.8 fF at SS.
+The flow's placement repair lifts the case analysis while it buffers the ports and repairs fanout and
+slew, so both pins reach the block through a buffer tree. Each port now drives a single buffer input
+(0.5 to 0.7 fF at SS). The ``scan_en`` tree has 1,146 buffers and ends on 13,158 pins: the scan-enable
+pins of 13,125 scan flops and 27 clock gates, and six pins in the two controllers. ``test_mode`` passes
+one buffer (``input30343``) to its eight pins, which are both mode muxes, the pclk mux and both root
+gates.
 
-From run 12 on, the flow's placement repair lifts the case analysis while it buffers the ports and
-repairs fanout and slew, so that both ``scan_en`` and ``test_mode`` get a buffer tree. ``scan_en`` then
-reaches the scan flops and clock gates later than its port by the tree's insertion delay, and you must
-keep to this rule: ``scan_en`` must settle at every scan-enable pin before the next ``scan_clk`` edge.
-After a rise, that is the first shift edge. After a fall, it is the earlier of the first capture pulse,
-which can follow the fall by 3 periods of the PLL clock (2.67 ns for clk_spec), and the first
-``scan_clk`` pulse that captures the pclk domain. The tree's insertion delay will be given here from run
-12, together with the path to each test mux select, which the 200 ps spacing of the protocol must then
-cover as well.
+.. table:: Test enable trees in run 12 (SS, case analysis lifted, port driven as in the SDC)
 
-The netlist of run 11 cannot meet this rule in capture. Timed at SS with the case analysis lifted and
-the port driven as the SDC has it, a ``scan_en`` edge reaches the scan-enable pins 5.8 to 171.1 ns after
-the port, and each controller's test mux 7.8 to 12.4 ns after it, against the 2.67 ns to the first
-capture pulse. The path extraction of the timed capture check gives the same order, with a ``scan_en``
-fall at the test mux 10.4 ns (SS) and 7.9 ns (FF) after a ``scan_clk`` rise that left the ports together
-with it.
+   ======================================  ====================  ====================
+   Path from the port                      Arrival               Worst slew
+   ======================================  ====================  ====================
+   ``scan_en`` to every leaf pin           117.4 to 823.5 ps     177.3 ps
+   ``scan_en`` to the u_occ_spec test mux  156.1 to 220.0 ps     34.1 ps
+   ``scan_en`` to the u_occ_fit test mux   186.1 to 220.0 ps     27.2 ps
+   ``test_mode`` to every leaf pin         65.6 to 115.9 ps      194.7 ps
+   ======================================  ====================  ====================
+
+``scan_en`` reaches the scan flops and clock gates later than its port by the tree's insertion delay,
+and you must keep to this rule: ``scan_en`` must settle at every scan-enable pin before the next
+``scan_clk`` edge. After a rise, that is the first shift edge. After a fall, it is the earlier of the
+first capture pulse, which can follow the fall by 3 periods of the PLL clock (2.67 ns for clk_spec), and
+the first ``scan_clk`` pulse that captures the pclk domain. The insertion of 0.82 ns at SS leaves
+1.85 ns before the first clk_spec capture pulse.
+
+The path to each test mux must also fit into the protocol's 200 ps spacing. Its late end of 220.0 ps
+exceeds that spacing on its own. At the mux only the difference to ``scan_clk`` counts, and the
+``scan_clk`` delay to the mux was not measured in this timing run. The path extraction of the timed
+capture check, on the SDF of the final database, puts the ``scan_en`` edges at the test mux 193.4 ps
+(SS) and 95.1 ps (FF) after ``scan_clk`` edges that left the ports together with them, which leaves
+about 6 ps of the spacing at SS. The timed capture check passes all 64 runs (16 PLL phases of both
+controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of 200 ps. Its path
+extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and ``A2`` of
+``u_occ_fit.u_test_mux.u_mux``.
 
 Root gates
 ----------
@@ -265,11 +283,12 @@ is high.
    CLK     in         ``clock_trunk_spec_out``, from                   ``clock_trunk_fit_out``, from ``clk_fit_free``
                       ``clk_spec_free`` through the trunk buffer       through ``clock_trunk_fit``
                       ``clock_trunk_spec`` (BUFx16f_ASAP7_75t_SL)      (BUFx16f_ASAP7_75t_SL)
-   ENA     in         ``spec_gate_enable``, from ``cell_89``           ``net31177``, from ``fit_gate_enable`` of
+   ENA     in         ``spec_gate_enable``, from ``cell_89``           ``net32324``, from ``fit_gate_enable`` of
                       (NAND2x2_ASAP7_75t_L)                            ``cell_76`` (NAND3x1_ASAP7_75t_R) through
-                                                                       ``wire31179``, ``wire31178`` and ``wire31177``
+                                                                       ``wire32326``, ``wire32325`` and ``wire32324``
                                                                        (BUFx3)
-   SE      in         ``test_mode`` port                               ``test_mode`` port
+   SE      in         ``net30343``, the ``test_mode`` port through     The same net
+                      ``input30343``
    GCLK    out        ``clk_spec_gated``, to 12 spine buffers          ``clk_fit_gated``, to 8 spine buffers
                       (``clock_gated_spec_spine_0`` to ``_11``,        (``clock_gated_fit_spine_0`` to ``_7``,
                       BUFx24_ASAP7_75t_SL)                             BUFx24_ASAP7_75t_SL) and the solver's clock
@@ -311,7 +330,7 @@ Scan chains
 -----------
 
 The chains are stitched after placement and ordered by clock leaf after the tree is built. Each chain
-input passes a buffer next to its pin (``scan_input_buffer_N``, BUFx4_ASAP7_75t_L) and two or three hold
+input passes a buffer next to its pin (``scan_input_buffer_N``, BUFx4_ASAP7_75t_L) and three to five hold
 buffers (BUFx2_ASAP7_75t_R), and each chain output is driven through ``scan_output_buffer_N``
 (BUFx4_ASAP7_75t_L), on chain 7 after two more buffers. The SDFH scan flops of the kit have only an
 inverted output, so each scan input takes the ``QN`` of the flop before it, and the shifted data inverts
@@ -319,7 +338,7 @@ at every flop. A bit at ``scan_in[N]`` leaves ``scan_out[N]`` inverted once per 
 arrives inverted on chains of odd length and true on chains of even length. The chain order is written
 to the flow's report ``scan_chain_order.txt``.
 
-.. table:: Scan chains of run 11, from the layout's scan report and the final netlist
+.. table:: Scan chains of run 12, from the layout's scan report and the final netlist
 
    =====  ========  ======  ========  ========  ========  =======================================================
    Chain  Domain    Length  scan_in   scan_out  Polarity  First and last flop
@@ -346,7 +365,7 @@ The chains hold 13,125 flops (5,846 in clk_spec, 7,098 in clk_fit, 181 in pclk).
 needs 1,949 shift cycles, or 19.5 us at 100 MHz. Each chain stays in one domain, and in shift every domain
 runs on ``scan_clk``, so no lockup latch is needed. No chain ends on a synchronizer stage. The scan shift
 check of the own checks (``make scan_shift``) shifts a pattern through all eight chains of the final
-netlist of run 11 and passes, with the lengths and polarities of the table.
+netlist of run 12 and passes, with the lengths and polarities of the table.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,61 +411,58 @@ Clock insertion
 
 The insertion of each tree is measured from its port, with the port buffer, the controller, the root
 gate and the extracted wires included. The first table is the flow's report on the final database of
-run 11, over every register clock pin (the controllers' own flops aside) and every macro clock pin of
+run 12, over every register clock pin (the controllers' own flops aside) and every macro clock pin of
 the domain. The second gives the sign-off command's mean clock arrival at the registers in each mode,
 on the same database.
 
-.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 11)
+.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 12)
 
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
    Tree      Sinks   SS min ps   SS max ps   SS skew    FF min ps   FF max ps   FF skew    Budget at SS
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
-   clk_spec  5,885   245.9       305.1       59.2       136.1       188.1       52.0       350 / 80
-   clk_fit   7,105   239.2       279.3       40.1       131.3       163.5       32.2       350 / 80
-   pclk      187     139.3       153.3       14.0       69.8        81.1        11.3       350 / 80
+   clk_spec  5,885   246.3       309.8       63.5       142.2       197.7       55.6       350 / 80
+   clk_fit   7,105   234.8       274.1       39.4       136.1       166.0       29.9       350 / 80
+   pclk      187     142.0       156.1       14.1       71.4        82.7        11.3       350 / 80
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
 
-.. table:: Mean clock arrival at the registers (sign-off command, run 11), in ps
+.. table:: Mean clock arrival at the registers (sign-off command, run 12), in ps
 
    ========  ========  =====  =====  =====
    Mode      Clock     SS     TT     FF
    ========  ========  =====  =====  =====
-   func      clk_spec  245.3  197.4  174.6
-   func      clk_fit   233.8  186.8  164.5
-   func      pclk      135.4  102.5  84.9
-   shift     scan_clk  248.9  191.5  161.1
-   capture   clk_spec  277.2  215.9  183.4
-   capture   clk_fit   266.0  205.7  173.6
-   capture   scan_clk  217.1  161.3  131.0
+   func      clk_spec  249.6  202.8  180.0
+   func      clk_fit   231.5  186.8  165.0
+   func      pclk      138.3  104.6  86.6
+   shift     scan_clk  249.6  198.7  173.6
+   capture   clk_spec  281.0  225.9  198.5
+   capture   clk_fit   263.8  210.6  184.1
+   capture   scan_clk  218.4  162.3  131.9
    ========  ========  =====  =====  =====
 
 Every tree is within its budgets of 350 ps insertion and 80 ps skew at SS. The macro clock pins arrive
-between 14.7 ps before and 26.2 ps after the mean register arrival of their domain at SS. In capture
-the fast clocks pass the pulse gate and the test mux as well, so they arrive 32 ps later at SS than in
-functional mode.
+between 10.3 ps before and 25.6 ps after the mean register arrival of their domain at SS. In capture
+the fast clocks pass the pulse gate and the test mux as well, so they arrive 31 to 32 ps later at SS
+than in functional mode.
 
 Open items for test
 -------------------
 
 These items are open at sign-off and affect the test integration. Each has its row in the sign-off
-pending list. The figures are those of run 11 before the routed ECO.
+pending list. The figures are those of run 12 after the routed ECO.
 
 .. table:: Open test items
 
    ===========================================  ===============================================================
    Item                                         Figure
    ===========================================  ===============================================================
-   No buffer tree on ``scan_en``                13,158 pins on the port net, 13,173 pins over the 0.32 ns slew
-                                                limit in every mode and corner, worst 496.1 ns at SS
-   Timed capture simulation on the routed       Fails at all 16 PLL phases, SS and FF, both controllers, in
-   netlist                                      every case of the protocol; cause not analysed
-   Hold in shift on functional D inputs of      −6.4 ps at FF over 27 endpoints, such as
-   synchronizers                                ``u_regfile.fit_config_request_reg`` to the first stage of
-                                                ``u_config_fit.u_request_sync``
-   Setup in capture                             −22.4 ps at SS over 25 endpoints, on the lane product paths of
-                                                the functional mode
+   Hold in shift on the input of chain 0        −3.2 ps at FF on 1 endpoint, from ``scan_in[0]`` to the scan
+                                                input of ``gen_lane[3].u_lane.u_products.cross_imag_part[2][13]_reg``.
+                                                The flow and the sign-off command place the port budget
+                                                against different references
+   Setup in capture                             −12.4 ps at SS over 7 endpoints, on the product paths of
+                                                lane 1, which fail in the functional mode too
    ===========================================  ===============================================================
 
-The shift-mode hold misses on functional D inputs do not disturb the shift, because a scan flop samples
-its scan input while ``scan_en`` is high. Hold in capture and the output hold of the scan outputs in
-shift pass at every corner in run 11.
+The shift hold miss lies on the path from the ``scan_in[0]`` pin, so it depends on the tester's timing
+of that pin against ``scan_clk`` as well as on the block. Hold in capture and the output hold of the scan
+outputs in shift pass at every corner in run 12.

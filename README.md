@@ -92,6 +92,10 @@ Open, each with its row in [signoff/pending](signoff/pending):
   the extracted final tree than the flow, which resolves it at the clock tree stage.
 - The early sign-off run in CI, on the placed database before the chains are stitched, cannot match
   the scan-port bounds of the functional and capture modes.
+- The scan_en tree delays scan_en by up to 220.0 ps to the test muxes at SS, so the tester's 200 ps
+  spacing between a scan_en edge and the next scan_clk edge keeps only about 6 ps of margin there
+  (doc/test_integration.rst, "Test enables"). The timed capture cases at 200 ps pass; the protocol's
+  spacing has not been widened.
 - Release 1.0 is not made, because the block is not signed off.
 
 ## Using it
