@@ -262,8 +262,8 @@ exceeds that spacing on its own. At the mux only the difference to ``scan_clk`` 
 ``scan_clk`` delay to the mux was not measured in this timing run. The path extraction of the timed
 capture check, on the SDF of the final database, puts the ``scan_en`` edges at the test mux 193.4 ps
 (SS) and 95.1 ps (FF) after ``scan_clk`` edges that left the ports together with them, which leaves
-about 6 ps of the spacing at SS. The timed capture check passes all 64 runs (16 PLL phases of both
-controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of 200 ps. Its path
+about 6 ps of the spacing at SS. On run 12 the timed capture check of commit 18edf02 passes all 64 runs (16 PLL
+phases of both controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of 200 ps. Its path
 extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and ``A2`` of
 ``u_occ_fit.u_test_mux.u_mux``.
 
