@@ -140,7 +140,7 @@ KEY_scan_reorder := $(call key,flow/scan_reorder.tcl $(SDC_FILE) $(COMMON),$(KEY
 KEY_cts_repair := $(call key,flow/cts_repair.tcl $(MODE_FILES) $(COMMON),$(KEY_scan_reorder))
 KEY_global_route := $(call key,flow/global_route.tcl $(MODE_FILES) $(COMMON),$(KEY_cts_repair))
 KEY_detail_route := $(call key,flow/detail_route.tcl $(COMMON),$(KEY_global_route))
-KEY_eco := $(call key,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.sh flow/eco_detail_route.tcl flow/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_detail_route))
+KEY_eco := $(call key,flow/eco_extract.tcl flow/eco_resolve.tcl flow/eco.tcl flow/eco_route.sh flow/eco_detail_route.tcl flow/eco_vt.tcl flow/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_detail_route))
 KEY_fill := $(call key,flow/fill.tcl $(COMMON),$(KEY_eco))
 KEY_final := $(call key,flow/final.tcl flow/clock_report.tcl flow/stream_gds.py $(SDC_FILE) $(COMMON),$(KEY_fill))
 KEY_views := $(call key,flow/timing_model.tcl $(SDC_FILE) $(COMMON),$(KEY_final))
@@ -181,13 +181,17 @@ $(call stamp,global_route): | $(call stamp,cts_repair)
 $(call stamp,detail_route): | $(call stamp,global_route)
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-# Routed ECO: extract, repair every mode and route the changed nets globally, route them in detail,
-# then extract again and report every mode, each in a session of its own.
+# Routed ECO: extract and resolve the port budgets on the routed database, repair every mode and
+# route the changed nets globally, route them in detail, extract and resolve again, swap threshold
+# flavours on the paths still under the margins, and report every mode, each in a session of its own.
+resolve_routed = for mode in func shift capture; do MODE=$$mode CHECKPOINT=$(1) SPEF=$(2) $(OPENROAD) flow/eco_resolve.tcl || exit 1; done
 $(call stamp,eco): | $(call stamp,detail_route)
 	$(call run_stage,eco,{ CHECKPOINT=5_2_detail_route.odb SPEF=eco_input.spef $(OPENROAD) flow/eco_extract.tcl \
+	  && $(call resolve_routed,5_2_detail_route.odb,eco_input.spef) \
 	  && $(OPENROAD) flow/eco.tcl && LOGS_DIR=$(LOGS) flow/eco_route.sh "$(OPENROAD)" \
 	  && CHECKPOINT=5_3_eco.odb SPEF=eco_output.spef $(OPENROAD) flow/eco_extract.tcl \
-	  && $(OPENROAD) flow/eco_report.tcl; })
+	  && $(call resolve_routed,5_3_eco.odb,eco_output.spef) \
+	  && $(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_report.tcl; })
 
 $(call stamp,fill): | $(call stamp,eco)
 	$(call run_stage,fill,$(OPENROAD) flow/fill.tcl)

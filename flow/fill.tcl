@@ -1,6 +1,6 @@
 # Filler cells
 set timed 0
-set checkpoint 5_3_eco.odb
+set checkpoint 5_3_eco_vt.odb
 source [file dirname [info script]]/open.tcl
 
 # Fill every gap in the rows with plain fillers of each threshold flavour, since a filler must
