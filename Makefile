@@ -268,13 +268,13 @@ check_floorplan_fails:
 	  echo "check_floorplan failed on the spoiled floorplan, as it must"; \
 	fi
 
-# Continuous integration: the bench, its mutants and coverage, the flow through global placement, the early sign-off run on
-# the placed database and the floorplan check.
+# Continuous integration: the bench, its mutants and coverage, the flow through scan stitching, the early sign-off run on
+# the stitched database, whose chains give the scan ports' bounds their paths, and the floorplan check.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS)
-	$(MAKE) BUILD=build/ci global_place
-	signoff run signoff/$(DESIGN).toml --early build/ci/results/3_1_global_place.odb
+	$(MAKE) BUILD=build/ci scan_stitch
+	signoff run signoff/$(DESIGN).toml --early build/ci/results/3_4_scan_stitch.odb
 	$(MAKE) BUILD=build/ci CHECK_DB=build/ci/results/3_1_global_place.odb check_floorplan check_floorplan_fails
 
 clean_flow:
