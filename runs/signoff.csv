@@ -5,17 +5,17 @@ band_aligner,bench_full_end_ns,31630.8
 band_aligner,bench_full_start_ns,826.9
 band_aligner,bench_idle_end_ns,49706.4
 band_aligner,bench_idle_start_ns,45706.4
-band_aligner,cell_area_um2,16900.8
+band_aligner,cell_area_um2,16900.7
 band_aligner,core_area_um2,37482
 band_aligner,die_area_um2,39207.8
 band_aligner,excepted_endpoints,6921
 band_aligner,exceptions,51
-band_aligner,hold_slack_ns,-0.003232
+band_aligner,hold_slack_ns,0.005122
 band_aligner,max_delays_ns,12.8089
 band_aligner,outline_aspect,1.48604
 band_aligner,period_ns,0.8889
 band_aligner,power_mw,205.604
-band_aligner,setup_slack_ns,-0.012439
+band_aligner,setup_slack_ns,0.005275
 band_aligner,synth_cells,125600
 band_aligner,timed_endpoints,84206
-band_aligner,wire_length_um,642625
+band_aligner,wire_length_um,642616
