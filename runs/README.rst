@@ -153,6 +153,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 134,528
      - 16,900.8 (sign-off)
+   * - `13-routed-budgets-and-threshold-eco`_
+     - 1504402 (release 1.0)
+     - clean clone to make signoff (SIGNOFF PASS)
+     - +5.3 (func and capture at SS, sign-off)
+     - 0
+     - +5.1 (every mode at FF, sign-off)
+     - 0
+     - 0 router violations
+     - 134,527
+     - 16,900.7 (sign-off)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -165,3 +175,4 @@ standard-cell area without macros, taps or fill.
 .. _09-designed-clock-tree: 09-designed-clock-tree.rst
 .. _10-closure-trees-and-hold: 10-closure-trees-and-hold.rst
 .. _12-scan-enable-tree-and-routed-eco: 12-scan-enable-tree-and-routed-eco.rst
+.. _13-routed-budgets-and-threshold-eco: 13-routed-budgets-and-threshold-eco.rst
