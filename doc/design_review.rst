@@ -47,8 +47,8 @@ plainly where that check is still open.
      - Capture-mode false paths between the fast clocks leave the FIFO pointers, handshake and trim bus
        unbounded.
      - The functional bound is kept in capture mode, with its reason.
-     - ``signoff run --early`` on the placed database in CI: sdc and constrained pass in all three
-       modes (run 03).
+     - ``signoff run --early`` in CI: sdc and constrained pass in all three modes (run 03, on the
+       placed database). CI now runs it on the stitched database.
    * - R6
      - serious
      - A lone clk_spec reset in mid-FIFO shifts the solver's word count for good.
@@ -90,16 +90,16 @@ plainly where that check is still open.
        lane channel.
      - Trunk on M6 and M7 with a double-width, double-spacing rule, controllers in a kept region east
        of the lanes.
-     - Closed by run 11 (commit 94b4981): clk_spec reaches 305.1 ps, clk_fit 279.3 ps and pclk 153.3 ps
-       at SS on the routed database with the extracted wires (make targets, before the ECO). The clock
+     - Closed by run 13 (commit 1504402): clk_spec reaches 309.8 ps, clk_fit 274.1 ps and pclk 156.1 ps
+       at SS on the final database with the extracted wires (make targets in its sign-off). The clock
        pins sit east of the lane block, which the CI floorplan check holds.
    * - M5
      - minor
      - Bin inputs may miss hold at FF with a 0 ps minimum input delay.
      - Hold cells budgeted on those inputs.
-     - Open: hold at FF missed by 11.0 ps over 39 endpoints in run 08's sign-off. In run 11 the flow's
-       report on the routed wires gives −5.2 ps over 3 endpoints in func at FF before the routed ECO,
-       and the row stays open until sign-off's hold passes.
+     - Closed by run 13 (commit 1504402): its ``make signoff`` passes hold at FF in every mode, worst
+       +5.1 ps, and +14.9 ps on the bin inputs. Run 08's sign-off had missed hold at FF by 11.0 ps over
+       39 endpoints.
 
 Second review
 -------------
@@ -179,14 +179,14 @@ measured figure.
        corner registers lie beyond the reach of a 100 um spine.
      - SLVT cells on every level of both fast trees, each unit clock gate moved to the centre of its
        registers, and leaf clusters halved until each spans at most 40 um.
-     - Run 11 (commit 94b4981), routed database before the ECO, make targets at SS with the extracted wires: clk_spec 305.1 ps insertion and 59.2 ps skew, clk_fit 279.3 and 40.1 ps.
+     - Run 13 (commit 1504402), final database, make targets at SS with the extracted wires: clk_spec 309.8 ps insertion and 63.5 ps skew, clk_fit 274.1 and 39.4 ps.
    * - T2
      - serious
      - The Gray write pointer into clk_fit was bounded by one clk_fit period (1,111.1 ps), longer than
        the clk_spec period in which it changes, so two bits could land out of order and read 3 for 2.
      - Bounded by one clk_spec period less 80 ps of launch clock skew (808.9 ps) in the functional and
        capture constraints.
-     - Sign-off slack and crossings (run 11 by hand, before the ECO).
+     - Sign-off slack and crossings, both passed in run 13 (``make signoff``).
    * - T3
      - minor
      - The budget table summed to the mean arrival, not the latest, and had no row for the controller.
@@ -198,26 +198,28 @@ measured figure.
        centre, and the trunk and free branch keep toggling while the root gates are closed.
      - The root gates sit at the sink centre, directly below the controllers in the tree. The idle
        power of the trunk and free branch is counted in the idle-to-full ratio.
-     - ``make power_ratio``, not yet run on run 11.
+     - ``make power_ratio`` in the sign-off of run 13: idle standard-cell power 1.5% of full load
+       (0.927 against 60.234 mW), within 15%.
    * - T5
      - minor
      - The 33 free clk_spec registers formed one leaf net spanning about 290 um, and each lane's input
        gate drove registers 70 um away.
      - Leaf clusters are halved until each spans at most 40 um, and every unit clock gate moves to the
        centre of its registers.
-     - Run 11 (commit 94b4981), routed database before the ECO, make targets at SS with the extracted wires: clk_spec skew 59.2 ps with the 40 um leaf clusters and the gates at their registers' centres.
+     - Run 13 (commit 1504402), final database, make targets at SS with the extracted wires: clk_spec skew 63.5 ps with the 40 um leaf clusters and the gates at their registers' centres.
    * - T6
      - minor
      - In shift the trees of clk_spec, clk_fit and the register file differ by up to 190 ps, so the
        functional D inputs of synchronizers and configuration registers miss hold.
      - Delay cells align the register file in shift, and hold is repaired in the shift mode at both
        corners together with the other modes.
-     - Sign-off slack in the shift mode (run 11 by hand, before the ECO).
+     - Sign-off slack in the shift mode, passed in run 13 (``make signoff``): hold +5.1 ps at FF and
+       +30.5 ps at SS.
    * - T7
      - minor
      - The matched buffer and the delay cells are chosen at SS, while hold is signed off at FF.
      - Not changed. Hold at FF is closed by the repair in every mode, which sees both corners.
-     - Sign-off slack at FF (run 11 by hand, before the ECO).
+     - Sign-off slack at FF, passed in run 13 (``make signoff``): hold +5.1 ps in every mode.
    * - T8
      - minor
      - A shift pattern could close a root gate, and the order of the scan_clk capture pulse against the
@@ -229,9 +231,9 @@ measured figure.
      - minor
      - Set_max_delay bounds setup only, so hold on asynchronous crossings would be repaired for nothing.
      - Not a fault. Every mode's constraints already cut hold between asynchronous clocks.
-     - Sign-off exceptions (run 11 by hand, before the ECO).
+     - Sign-off exceptions, passed in run 13 (``make signoff``).
    * - T10
      - minor
      - The 574-register clk_fit gate would drive 20 leaves from one tap.
      - A large clock gate drives one tap for each region of about 320 of its registers.
-     - Run 11: the solver's 574-register clk_fit gate drives taps of its own and moved up to the root gate, 41.8 ps late before the move; clk_fit skew 40.1 ps at SS on the routed database before the ECO (make targets).
+     - Run 13: the solver's 574-register clk_fit gate drives taps of its own and moved up to the root gate, 41.8 ps late before the move; clk_fit skew 39.4 ps at SS on the final database (make targets).

@@ -5,9 +5,8 @@ Band aligner integration
 from the channelizer on its west edge, drives the 384-bit trim bus to the fractional-delay filters and
 mixers from its east edge, and has its APB4 port, resets, clocks and test pins on the south edge. It
 runs on three asynchronous clocks (clk_spec at 1.125 GHz, clk_fit at 900 MHz and pclk at 100 MHz) and
-on ``scan_clk`` in test. The figures below are those of run 12 (commit c6d5ac6), taken from its final
-database after the routed ECO, which went through the full sign-off command. That layout is not signed
-off, and the open items are listed at the end.
+on ``scan_clk`` in test. The figures below are those of run 13 (commit 1504402), taken from its final
+database after the routed ECO. That layout passes the full sign-off command (section "Sign-off").
 
 Hand-off views
 --------------
@@ -98,10 +97,10 @@ Clocks
 
 The three functional clocks are asynchronous to each other, and every crossing is inside the block. Each
 fast clock port drives one port buffer at its pin (``clock_port_spec`` and ``clock_port_fit``,
-BUFx16f_ASAP7_75t_SL), which feeds the clock controller. With the extracted wires of run 12, the input
+BUFx16f_ASAP7_75t_SL), which feeds the clock controller. With the extracted wires of run 13, the input
 capacitance at SS is 1.9 to 2.5 fF on ``clk_spec`` and ``clk_fit``, 6.8 fF on ``pclk`` and 7.5 to 8.0 fF
 on ``scan_clk``. The ``pclk`` port drives the pclk mux directly, through 6.3 fF of wire. The timing views
-of run 12 were written from its final database, but the clock paths in their Liberty files were not
+of run 13 were written from its final database, but the clock paths in their Liberty files were not
 measured for this guide. The measured insertion of each tree is tabulated in "Band aligner test
 integration" (section "Clock insertion").
 
@@ -113,7 +112,7 @@ as reference pin the clock pin of the register that lies nearest that mean. An i
 therefore means that the data must be stable at the pin from 355 ps after the clock edge, as the block's
 registers see it on average, until the next such edge. An output delay of 400 ps means that the block
 drives each new value at least 400 ps before the next mean edge, and the minimum of 0 that it holds the
-old value until that edge. In run 12 the mean arrival at SS is 249.6 ps for clk_spec and 138.3 ps for
+old value until that edge. In run 13 the mean arrival at SS is 249.6 ps for clk_spec and 138.3 ps for
 pclk. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF in every mode.
 
 .. table:: Port budgets (max / min delay)
@@ -246,7 +245,7 @@ The chip grid must meet every M9 strap of both nets over its length, for example
 at the same x positions, because the block's drop figure assumes an ideal supply at each M9 pin shape.
 The M8 straps are pins too, but the drop figure assumes a supply on M9 alone.
 
-.. table:: Power and static drop (sign-off command, run 12, TT, full-load workload)
+.. table:: Power and static drop (sign-off command, run 13, TT, full-load workload)
 
    ====================  ================  ==================================================
    Figure                Value             Basis
@@ -277,31 +276,25 @@ Test
 The clock controllers, root gates, pclk mux, test protocol and scan chains are described in
 "Band aligner test integration". Keep ``test_mode`` and ``scan_en`` low in functional mode.
 
-Open items
-----------
+Sign-off
+--------
 
-The block is not signed off. Each item below has its row in the sign-off pending list. The figures
-come from run 12, on its final database after the routed ECO. There the sign-off command passes 26
-checks, among them clocks, crossings, DRC, LVS, routing, static IR drop, RTL and the gate-level bench,
-and the clock targets are met. It fails on slack. The electrical and record checks fail only on their
-pending rows, which no longer match a miss.
+Run 13 passes the sign-off command (``make signoff``) on its final database. The command passes 28
+checks, among them slack, electrical, clocks, crossings, DRC, LVS, routing, static IR drop, RTL and the
+gate-level bench, and frozen, antenna, rebuilt, levels, faults and record do not apply. The clock
+targets are met, and the sign-off pending list is empty.
 
-.. table:: Open items
+.. table:: Timing at sign-off (run 13)
 
    ===============================================  ====================================================
-   Item                                             Figure
+   Check                                            Worst slack
    ===============================================  ====================================================
-   Setup at SS in func and capture                  −12.4 ps over 7 of 27,627 endpoints, on the
-                                                    product paths of lane 1
-   Hold at FF in shift                              −3.2 ps on 1 of 27,393 endpoints, from
-                                                    ``scan_in[0]`` to the scan input of the first flop
-                                                    of chain 0. The flow and the sign-off command
-                                                    place that port's budget against different
-                                                    references
-   FIFO-word reset aims of the sign-off bench       Timed from the rates; exact aims observed only in
-                                                    the probe runs outside sign-off
+   Setup at SS in func and capture                  +5.3 ps, on a lane 3 product path
+   Hold at FF in func, shift and capture            +5.1 ps
+   Hold at FF in shift from ``scan_in[0]``          +7.7 ps, to the first flop of chain 0
    ===============================================  ====================================================
 
 The placement repair builds a buffer tree on ``scan_en`` and ``test_mode``, so the slew on both pins is
 within its limit. The timing that the trees ask of the tester is given in "Band aligner test
-integration" (section "Test enables").
+integration" (section "Test enables"). The FIFO-word reset aims of the sign-off bench are timed from the
+rates, and the exact aims are observed only in the probe runs outside sign-off.

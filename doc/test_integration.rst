@@ -9,7 +9,7 @@ every functional flop by a mux-D scan flop and stitches eight chains, each insid
 domain receives exactly one launch and one capture pulse of its own PLL clock, and the pclk flops
 capture on ``scan_clk``.
 
-The cell and instance names below are those of the final netlist of run 12 (commit c6d5ac6), taken from
+The cell and instance names below are those of the final netlist of run 13 (commit 1504402), taken from
 its final database after the routed ECO. They are flat names, written in Verilog as escaped
 identifiers (``\u_occ_spec.u_test_mux.u_mux``). The behaviour of each block is specified in the
 specification (section "Clocking, resets and registers"), and the test pins are tabulated in the
@@ -122,7 +122,7 @@ period after the fall, the timing in the table follows.
 .. table:: Capture pulses of one controller, in periods T of its own PLL clock
 
    =============================================  ===========  ===========  ====================
-   Event after the fall of scan_en                Nominal      Late stage   Measured, run 12
+   Event after the fall of scan_en                Nominal      Late stage   Measured, run 13
    =============================================  ===========  ===========  ====================
    First pulse rises                              3 T to 4 T   4 T to 5 T   3.00 T to 3.99 T
    Second pulse rises                             4 T to 5 T   5 T to 6 T   4.00 T to 4.99 T
@@ -134,7 +134,7 @@ period after the fall, the timing in the table follows.
 For clk_spec (T = 0.8889 ns) the first pulse rises 2.67 to 4.44 ns after the fall and the last one ends
 within 5.78 ns. For clk_fit (T = 1.1111 ns) these figures are 3.33 to 5.56 ns and 7.22 ns. The measured
 column is the capture check of the own checks (``make occ_capture``) on the RTL and the synthesized
-netlist of run 12, at 16 PLL phases and six captures each. Its simulation has no metastability, so the
+netlist of run 13, at 16 PLL phases and six captures each. Its simulation has no metastability, so the
 late case does not occur there.
 
 The two controllers run independently, so the clk_spec and clk_fit pulses of one capture are not
@@ -164,7 +164,7 @@ The chip's test controller must keep these rules. The figures hold at the nomina
    ``scan_clk`` pulses in the capture window clock the     One pulse for each pclk capture, with
    pclk flops only                                         ``scan_clk`` low at both edges of ``scan_en``
    ``scan_en`` settles at every scan-enable pin before     Insertion of the ``scan_en`` tree, 0.82 ns
-   the next ``scan_clk`` edge and, after it falls, before  at SS in run 12 (see "Test enables")
+   the next ``scan_clk`` edge and, after it falls, before  at SS in run 13 (see "Test enables")
    the first capture pulse
    ``scan_en`` is low and ``test_mode`` is low in          Static
    functional mode
@@ -173,12 +173,12 @@ The chip's test controller must keep these rules. The figures hold at the nomina
 The capture window of 8.9 ns leaves the latest clk_fit pulse at least 1.67 ns (1.5 periods) to end
 before ``scan_en`` rises, and the latest clk_spec pulse at least 3.1 ns. In the controller as designed,
 the gated PLL clock has been low for more than two periods when ``scan_en`` falls, so you can drop
-``scan_en`` at any point of the PLL phase, and the final netlist of run 12 keeps this (see "Pulse gate
+``scan_en`` at any point of the PLL phase, and the final netlist of run 13 keeps this (see "Pulse gate
 test enable" below). The PLL clocks may be stopped during shift, because the chains shift on
 ``scan_clk`` alone, but they must be running again for the 3 periods before ``scan_en`` falls.
 
 The 200 ps spacing is meant to cover the path from the ``scan_en`` pin to each test mux, which took up
-to about 50 ps in the routed layout of run 08b. In run 12 that path passes the ``scan_en`` tree and takes
+to about 50 ps in the routed layout of run 08b. In run 13 that path passes the ``scan_en`` tree and takes
 up to 220.0 ps at SS, so the margin is small (see "Test enables"). The timed capture check runs the
 protocol's closest spacing of 200 ps on both edges.
 
@@ -217,7 +217,7 @@ when ``scan_en`` falls during it, and the test mux would send that runt into the
 netlist of run 08b had both pulse gates on ``scan_en`` and gave that extra pulse in about half of the
 simulated captures.
 
-In the final netlist of run 12, ``u_occ_spec.u_pulse_gate.u_icg/SE`` is on ``net38`` from its own tie
+In the final netlist of run 13, ``u_occ_spec.u_pulse_gate.u_icg/SE`` is on ``net38`` from its own tie
 (``u_occ_spec.u_pulse_gate.u_icg_38``, TIELOx1_ASAP7_75t_L), and ``u_occ_fit.u_pulse_gate.u_icg/SE`` is on
 ``net35`` from ``u_occ_fit.u_pulse_gate.u_icg_35``. The flow's floorplan check fails a database in which
 either pulse gate's test enable is not tied low. The sign-off bench's scan run, which counts the pulses
@@ -239,7 +239,7 @@ pins of 13,125 scan flops and 27 clock gates, and six pins in the two controller
 one buffer (``input30343``) to its eight pins, which are both mode muxes, the pclk mux and both root
 gates.
 
-.. table:: Test enable trees in run 12 (SS, case analysis lifted, port driven as in the SDC)
+.. table:: Test enable trees in run 13 (SS, case analysis lifted, port driven as in the SDC)
 
    ======================================  ====================  ====================
    Path from the port                      Arrival               Worst slew
@@ -262,10 +262,10 @@ exceeds that spacing on its own. At the mux only the difference to ``scan_clk`` 
 ``scan_clk`` delay to the mux was not measured in this timing run. The path extraction of the timed
 capture check, on the SDF of the final database, puts the ``scan_en`` edges at the test mux 193.4 ps
 (SS) and 95.1 ps (FF) after ``scan_clk`` edges that left the ports together with them, which leaves
-about 6 ps of the spacing at SS. On run 12 the timed capture check of commit 18edf02 passes all 64 runs (16 PLL
-phases of both controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of 200 ps. Its path
-extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and ``A2`` of
-``u_occ_fit.u_test_mux.u_mux``.
+about 6 ps of the spacing at SS. In the sign-off of run 13 the timed capture check passes all 64 runs
+(16 PLL phases of both controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of
+200 ps. Its path extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and
+``A2`` of ``u_occ_fit.u_test_mux.u_mux``.
 
 Root gates
 ----------
@@ -338,7 +338,7 @@ at every flop. A bit at ``scan_in[N]`` leaves ``scan_out[N]`` inverted once per 
 arrives inverted on chains of odd length and true on chains of even length. The chain order is written
 to the flow's report ``scan_chain_order.txt``.
 
-.. table:: Scan chains of run 12, from the layout's scan report and the final netlist
+.. table:: Scan chains of run 13, from the layout's scan report and the final netlist
 
    =====  ========  ======  ========  ========  ========  =======================================================
    Chain  Domain    Length  scan_in   scan_out  Polarity  First and last flop
@@ -365,7 +365,7 @@ The chains hold 13,125 flops (5,846 in clk_spec, 7,098 in clk_fit, 181 in pclk).
 needs 1,949 shift cycles, or 19.5 us at 100 MHz. Each chain stays in one domain, and in shift every domain
 runs on ``scan_clk``, so no lockup latch is needed. No chain ends on a synchronizer stage. The scan shift
 check of the own checks (``make scan_shift``) shifts a pattern through all eight chains of the final
-netlist of run 12 and passes, with the lengths and polarities of the table.
+netlist of run 13 and passes, with the lengths and polarities of the table.
 
 Flops outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,26 +411,26 @@ Clock insertion
 
 The insertion of each tree is measured from its port, with the port buffer, the controller, the root
 gate and the extracted wires included. The first table is the flow's report on the final database of
-run 12, over every register clock pin (the controllers' own flops aside) and every macro clock pin of
+run 13, over every register clock pin (the controllers' own flops aside) and every macro clock pin of
 the domain. The second gives the sign-off command's mean clock arrival at the registers in each mode,
 on the same database.
 
-.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 12)
+.. table:: Insertion delay from the port at the registers and macro clock pins (flow report, run 13)
 
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
    Tree      Sinks   SS min ps   SS max ps   SS skew    FF min ps   FF max ps   FF skew    Budget at SS
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
-   clk_spec  5,885   246.3       309.8       63.5       142.2       197.7       55.6       350 / 80
+   clk_spec  5,885   246.3       309.8       63.5       142.2       197.8       55.6       350 / 80
    clk_fit   7,105   234.8       274.1       39.4       136.1       166.0       29.9       350 / 80
    pclk      187     142.0       156.1       14.1       71.4        82.7        11.3       350 / 80
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
 
-.. table:: Mean clock arrival at the registers (sign-off command, run 12), in ps
+.. table:: Mean clock arrival at the registers (sign-off command, run 13), in ps
 
    ========  ========  =====  =====  =====
    Mode      Clock     SS     TT     FF
    ========  ========  =====  =====  =====
-   func      clk_spec  249.6  202.8  180.0
+   func      clk_spec  249.6  202.8  179.9
    func      clk_fit   231.5  186.8  165.0
    func      pclk      138.3  104.6  86.6
    shift     scan_clk  249.6  198.7  173.6
@@ -444,25 +444,26 @@ between 10.3 ps before and 25.6 ps after the mean register arrival of their doma
 the fast clocks pass the pulse gate and the test mux as well, so they arrive 31 to 32 ps later at SS
 than in functional mode.
 
-Open items for test
--------------------
+Test timing at sign-off
+-----------------------
 
-These items are open at sign-off and affect the test integration. Each has its row in the sign-off
-pending list. The figures are those of run 12 after the routed ECO.
+The sign-off of run 13 meets setup and hold in every mode at every corner, and the sign-off pending
+list is empty. The small margin of the ``scan_en`` spacing at the test muxes is a matter of the
+protocol, not of sign-off, and is given in "Test enables".
 
-.. table:: Open test items
+.. table:: Test timing at sign-off (run 13)
 
    ===========================================  ===============================================================
-   Item                                         Figure
+   Check                                        Worst slack
    ===========================================  ===============================================================
-   Hold in shift on the input of chain 0        −3.2 ps at FF on 1 endpoint, from ``scan_in[0]`` to the scan
-                                                input of ``gen_lane[3].u_lane.u_products.cross_imag_part[2][13]_reg``.
-                                                The flow and the sign-off command place the port budget
-                                                against different references
-   Setup in capture                             −12.4 ps at SS over 7 endpoints, on the product paths of
-                                                lane 1, which fail in the functional mode too
+   Hold in shift                                +5.1 ps at FF
+   Hold in shift on the input of chain 0        +7.7 ps at FF, from ``scan_in[0]`` to the scan input of
+                                                ``gen_lane[3].u_lane.u_products.cross_imag_part[2][13]_reg``
+   Setup in capture                             +5.3 ps at SS, on a lane 3 product path, the same as in the
+                                                functional mode
+   Hold in capture                              +5.1 ps at FF
+   Output hold of ``scan_out`` in shift         +31.0 ps at FF
    ===========================================  ===============================================================
 
-The shift hold miss lies on the path from the ``scan_in[0]`` pin, so it depends on the tester's timing
-of that pin against ``scan_clk`` as well as on the block. Hold in capture and the output hold of the scan
-outputs in shift pass at every corner in run 12.
+The slack on the paths from the ``scan_in`` pins assumes the SDC's minimum input delay of 0 against
+``scan_clk``, so it depends on the tester's timing of those pins as well as on the block.
