@@ -20,7 +20,10 @@ The fast clock trees of run 13, one colour for each level from the controller (b
 **Status: signed off, release 1.0.** Run 13 built commit 1504402 from a clean clone with
 `make THREADS=12 signoff`: the flow on the fixed outline of the specification (section "Floorplan"),
 the routed ECO, fill, the final and hand-off views, the sign-off command in full with `--record`, and
-the project's own checks. The sign-off command gave SIGNOFF PASS (28 checks passed, 6 not
+the project's own checks. Its stages through detailed routing ran first at commit b1bca5a, whose
+inputs to those stages are the same by the flow's content keys, and the rest at 1504402 in the same
+build ([runs/13-routed-budgets-and-threshold-eco.rst](runs/13-routed-budgets-and-threshold-eco.rst)).
+The sign-off command gave SIGNOFF PASS (28 checks passed, 6 not
 applicable), and every own check passed. `signoff run --release` on the same build also gave
 SIGNOFF PASS. Release 1.0 is commit 1504402 with run 13's recorded figures (commit 931d354). Every figure
 below comes from run 13 unless a row names another run. The run records are in
