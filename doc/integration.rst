@@ -298,3 +298,25 @@ The placement repair builds a buffer tree on ``scan_en`` and ``test_mode``, so t
 within its limit. The timing that the trees ask of the tester is given in "Band aligner test
 integration" (section "Test enables"). The FIFO-word reset aims of the sign-off bench are timed from the
 rates, and the exact aims are observed only in the probe runs outside sign-off.
+
+Open items
+----------
+
+None of these is a sign-off miss, but each can matter at the chip level. The figures are from run 13.
+
+.. table:: Open items (run 13)
+
+   ===============================================  ====================================================
+   Item                                             Figure
+   ===============================================  ====================================================
+   ``scan_en`` to the test muxes against the        Up to 220.0 ps at SS through the ``scan_en`` tree,
+   tester's 200 ps spacing                          about 6 ps of margin after the ``scan_clk`` path
+                                                    (test integration guide, "Test enables")
+   Reference register of the ``scan_in`` budget     The sign-off command picks one register at each
+                                                    corner and the flow one for both, so shift hold on
+                                                    ``scan_in[0]`` passes by margin (+7.7 ps at FF)
+   DRC coverage                                     The sign-off deck ran on 85 of the die's 425
+                                                    windows
+   Power and static drop                            Estimates, since the macros have typical-only views
+                                                    and a stated power
+   ===============================================  ====================================================

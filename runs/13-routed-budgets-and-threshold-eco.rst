@@ -46,7 +46,8 @@ and ``signoff run --only timing`` on the filled result passed setup in every mod
 stitched, so the scan-port bounds of the functional and capture modes matched no path. On the stitched
 database the same run finds a path for every exception, and ``make ci`` now builds through scan
 stitching and runs the early check there. A clean clone at de616d8, whose flow and CI are those of
-1504402, passed ``.ci/run``.
+1504402, passed ``.ci/run``, and so did a clean clone at d6b1cdb, with the documents of this run, in
+about 25 minutes with an empty HOME.
 
 Results
 -------
