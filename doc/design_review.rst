@@ -20,7 +20,13 @@ plainly where that check is still open.
      - A truncating shift before accumulation floors small products to 0 or 1, so at k = 16 and
        shift 8 a −40 dBFS tone reads 1.2° for 30° and its powers 39% low.
      - Stochastic rounding with a per-lane LFSR value in [0, 2^shift) before the shift.
-     - ``weak_tones``: coherent tones from −20 to −50 dBFS at eight phase differences, shift 9, against a full-precision fit. It runs at k = 8, not 16, to stay within the testbench time.
+     - ``make bench_long`` with ``+test=weak_tones +k=16`` ("Long testbench runs", section "Runs"): one
+       period of 65,536 frames at shift 9 passes. At −50 dBFS the phase intercepts are off by −0.8 and
+       −0.7 units against bounds of 314 and 324 (1.7°) and the log gains by 0.0 against 110, and at
+       −40 dBFS the phase errors are 0.1 and 0.0 of 33.5. The sign-off bench keeps ``weak_tones`` at k = 8
+       (tones from −20 to −50 dBFS at eight phase differences, −50 dBFS error 1,289 of 5,116), which
+       passed in CI and in run 13's ``make signoff`` on the RTL and both netlists. The k = 16 run is on
+       the RTL only, outside CI and run 13.
    * - R2
      - serious
      - Hyperbolic CORDIC converges only within a power ratio of 9.36, so Pb = 100·Pa clips and a zero
@@ -34,14 +40,26 @@ plainly where that check is still open.
        trims ring.
      - A set generation on every swap, the accumulating period restarted, results of an older
        generation dropped, and the residual added to the current set.
-     - ``closed_loop`` at k = 4, 7 and 8 (6, 3 and 2 results, not 20 periods) and ``false_period`` for a gate-passing false period that never becomes last-good.
+     - ``make bench_long`` with ``+test=closed_loop +periods=20`` at k = 4, 7 and 8 ("Long testbench
+       runs", section "Runs"): each run passes with 20 results, after which the residuals are within 1.2
+       delay units, 0.0 phase units and 0.7 gain units (0.6 at k = 7 and 8). The record notes no
+       overshoot at k = 4 and gives only the residuals at k = 7 and 8. The sign-off bench keeps the
+       short runs (6, 3 and 2 results) and ``false_period`` for a gate-passing false period that never
+       becomes last-good, and these passed in run 13's ``make signoff`` on the RTL and both netlists.
+       No recorded run is at k = 5 or 6, and the 20-period runs are on the RTL only, outside CI and
+       run 13.
    * - R4
      - serious
      - The first beat after idle is lost behind the closed root gate, and the clk_fit gate closes while
        updates still run.
      - Lane input register on the free clock behind a local gate, root enables from registered busy
        flags.
-     - ``workload`` at RTL: idle exit with frame_start in the first valid cycle, a one-cycle gap mid-frame, the fit finishing with no bins. The same run passes on the synthesized and the final netlist of run 08 from four starts (sign-off gatesim), and the root-gate enables meet setup at SS there, as every path does.
+     - ``workload``: idle exit with frame_start in the first valid cycle, a one-cycle gap mid-frame, the
+       fit finishing with no bins. In run 13's ``make signoff`` it passed on the RTL (bench) and on the
+       synthesized and the final netlist from three random starts and from all ones (gatesim), and
+       the slack check met setup at SS in every mode (worst +5.3 ps), so the root-gate enables meet it
+       too. Gatesim has no cell delays, so the timing of the first beat after idle rests on the static
+       timing alone.
    * - R5
      - serious
      - Capture-mode false paths between the fast clocks leave the FIFO pointers, handshake and trim bus
@@ -53,14 +71,26 @@ plainly where that check is still open.
      - serious
      - A lone clk_spec reset in mid-FIFO shifts the solver's word count for good.
      - Start-of-period marker, restart and drop of a partial period.
-     - ``reset_spec`` and ``reset_fit``: lone resets aimed at FIFO words 0, 1, 200 and 511 and at the status word, then the next complete period against the model. The aim points are timed from the testbench, not observed inside the block.
+     - ``make bench_probe`` with ``reset_spec`` and ``reset_fit`` ("Long testbench runs", section
+       "Runs"): both pass with probes on the fit FIFO, and every aim is observed. rst_spec_n falls in
+       the cycle after the FIFO takes words 0, 1, 200 and 511 and the status word 512, and rst_fit_n in
+       the cycle after the solver takes them. The sign-off bench runs the same tests without probes,
+       with aims timed from the rates, and passed them in run 13's ``make signoff`` on the RTL and both
+       netlists. ``make bench_probe_fails``, which must fail, shows where those aims land: words 0, 1,
+       203, 507 and 512 for rst_spec_n and 0, 1, 203, 509 and 511 for rst_fit_n. The probed runs are on
+       the RTL only, outside CI and run 13.
    * - R7
      - serious
      - Trims unknown after power-on, a lone clk_fit reset loads a zero set, and a reset mid-request
        mixes old and zero fields.
      - Active trims reset with rst_spec_n, sets cleared only when both domains reset, a lone reset
        clears only its handshakes and the set is resent.
-     - ``reset_mix`` (both resets, trim_data zero and known) and ``reset_fit`` (rst_fit_n at −4, 0 and +4 cycles around a swap, only old or new sets seen). The four-state part is ``make four_state`` (Icarus), which passes with every control output known after reset (run 08).
+     - ``reset_mix`` (both resets, trim_data zero and known) and ``reset_fit`` (rst_fit_n at −4, 0 and
+       +4 cycles around a swap, only old or new sets seen), which passed in run 13's ``make signoff``
+       on the RTL and on the synthesized and the final netlist from four starts (bench and gatesim).
+       These runs have two states, so unknown values are checked by ``make four_state`` (Icarus) alone.
+       It simulates the RTL and the synthesized netlist and passed in run 13 with every control output
+       known after reset. The final netlist was not simulated with four states.
    * - R8
      - serious
      - Three serial CORDIC passes need about 54 cycles a bin.
