@@ -152,8 +152,8 @@ The chip's test controller must keep these rules. The figures hold at the nomina
    ======================================================  ============================================
    ``test_mode`` is static in test. Change it only while   No change with a clock running
    both PLL clocks and ``scan_clk`` are low or stopped
-   ``scan_en`` changes only while ``scan_clk`` is low      At least 200 ps after the fall of
-                                                           ``scan_clk`` and 200 ps before its rise
+   ``scan_en`` changes only while ``scan_clk`` is low      At least 500 ps after the fall of
+                                                           ``scan_clk`` and 500 ps before its rise
    Both PLL clocks run for at least 3 periods of the       3.33 ns before the fall
    slower one while ``scan_en`` is high, right before it
    falls, and through the whole capture window
@@ -177,10 +177,9 @@ the gated PLL clock has been low for more than two periods when ``scan_en`` fall
 test enable" below). The PLL clocks may be stopped during shift, because the chains shift on
 ``scan_clk`` alone, but they must be running again for the 3 periods before ``scan_en`` falls.
 
-The 200 ps spacing is meant to cover the path from the ``scan_en`` pin to each test mux, which took up
-to about 50 ps in the routed layout of run 08b. In run 13 that path passes the ``scan_en`` tree and takes
-up to 220.0 ps at SS, so the margin is small (see "Test enables"). The timed capture check runs the
-protocol's closest spacing of 200 ps on both edges.
+The 500 ps spacing keeps each ``scan_en`` edge clear of the next ``scan_clk`` rise at the test muxes,
+which ``scan_en`` reaches through its buffer tree. It is derived in "Test enables". The timed capture
+check runs the protocol's closest spacing of 500 ps on both edges.
 
 The pclk flops capture on ``scan_clk`` pulses inside the window, and the fast domains on their PLL
 pulses. Paths between the register file and the fast domains are not captured at speed, so the ATPG
@@ -257,15 +256,45 @@ first capture pulse, which can follow the fall by 3 periods of the PLL clock (2.
 the first ``scan_clk`` pulse that captures the pclk domain. The insertion of 0.82 ns at SS leaves
 1.85 ns before the first clk_spec capture pulse.
 
-The path to each test mux must also fit into the protocol's 200 ps spacing. Its late end of 220.0 ps
-exceeds that spacing on its own. At the mux only the difference to ``scan_clk`` counts, and the
-``scan_clk`` delay to the mux was not measured in this timing run. The path extraction of the timed
-capture check, on the SDF of the final database, puts the ``scan_en`` edges at the test mux 193.4 ps
-(SS) and 95.1 ps (FF) after ``scan_clk`` edges that left the ports together with them, which leaves
-about 6 ps of the spacing at SS. In the sign-off of run 13 the timed capture check passes all 64 runs
-(16 PLL phases of both controllers at SS and FF, 176 of 176 captures in each) at the closest spacing of
-200 ps. Its path extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and
-``A2`` of ``u_occ_fit.u_test_mux.u_mux``.
+The protocol's spacing between ``scan_en`` and ``scan_clk`` comes from the test muxes. In shift each
+test mux passes ``scan_clk`` on ``B1``, gated by ``scan_en`` on ``B2``, so every ``scan_en`` edge must
+reach ``B2`` while ``scan_clk`` is low at ``B1``. ``scan_en`` is the slower of the two, so the edge that
+counts is the next ``scan_clk`` rise. A ``scan_en`` fall that arrives after that rise leaves a runt on
+the test clock, and a late rise moves the first shift edge. After a ``scan_clk`` fall the muxes need
+no spacing, because at SS even the early ``scan_en`` arrives 170 ps after the late ``scan_clk`` fall
+(both derated).
+
+The arrivals below were reported by OpenSTA on the final database of run 13 with its SPEF, at SS, with
+the ports driven as in the mode constraints and both pins switched at the same time. The ``scan_en``
+path is taken late and the ``scan_clk`` path early, and the derated column applies the 5% derate of the
+mode constraints. ``u_occ_fit`` is within 0.03 ps of ``u_occ_spec``.
+
+.. table:: scan_en against scan_clk at the u_occ_spec test mux (run 13, SS)
+
+   ============================================  ============  ============
+   Arrival                                       Nominal (ps)  Derated (ps)
+   ============================================  ============  ============
+   ``scan_en`` fall at ``B2``, late              209.55        220.02
+   ``scan_en`` rise at ``B2``, late              208.73        219.17
+   ``scan_clk`` rise at ``B1``, early            15.51         14.74
+   ``scan_en`` fall after the ``scan_clk`` rise  194.04        205.28
+   ============================================  ============  ============
+
+To the derated 205.3 ps, add a margin of 100 ps for the skew between the tester's ``scan_en`` and
+``scan_clk`` channels and for crosstalk and supply drop, which the extraction does not model. The
+resulting 305 ps is rounded up to 500 ps, which still leaves 4 ns of the 5 ns low phase for the
+``scan_en`` edge. The same 500 ps is kept after a ``scan_clk`` fall. Before a ``scan_clk`` rise the settle rule
+of the protocol asks for more, because the tree takes up to 0.82 ns to the scan-enable pins, so a
+tester that keeps both rules changes ``scan_en`` at least 0.82 ns before the rise. The 500 ps is what
+the test muxes alone need, and the timed capture check runs them at that spacing.
+
+The timed capture check simulates the same paths from the SDF of the final database. Its SS run takes
+the late value of each arc, which puts a ``scan_en`` fall 193.4 ps after a ``scan_clk`` rise at the mux,
+and a spacing of 193 ps gives a 0.39 ps glitch there while 194 ps is clean. On run 13 the check passes
+all 64 runs (16 PLL phases of both controllers at SS and FF, 176 of 176 captures in each) with the
+closest spacing of 500 ps, and its spoiled run at 150 ps fails with a 43.39 ps glitch at the mux. Its
+path extraction names the mux inputs by their nets, because timing repair swapped ``A1`` and ``A2`` of
+``u_occ_fit.u_test_mux.u_mux``.
 
 Root gates
 ----------
@@ -448,8 +477,8 @@ Test timing at sign-off
 -----------------------
 
 The sign-off of run 13 meets setup and hold in every mode at every corner, and the sign-off pending
-list is empty. The small margin of the ``scan_en`` spacing at the test muxes is a matter of the
-protocol, not of sign-off, and is given in "Test enables".
+list is empty. The spacing of ``scan_en`` against ``scan_clk`` at the test muxes is a matter of the
+protocol, not of sign-off, and is derived in "Test enables".
 
 .. table:: Test timing at sign-off (run 13)
 

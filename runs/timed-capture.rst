@@ -223,3 +223,98 @@ that SDF every run passes, and ``make occ_timed_fails`` fails each spoil in all 
 The control run of ``make occ_timed_fails`` fails on run 11's SDF, so the spoils were not run on it.
 Placement repair now builds a buffer tree on scan_en, and the check must pass on the next layout
 before the controllers are signed off.
+
+Run 13 protocol spacing
+-----------------------
+
+In run 13, ``scan_en`` reaches the test muxes through its buffer tree, and the protocol's 200 ps spacing
+between a ``scan_en`` edge and the next ``scan_clk`` rise left about 6 ps at SS. The spacing is now
+derived from the arrivals at the muxes and set to 500 ps (test integration guide, "Test enables").
+
+The arrivals were reported by OpenSTA on run 13's ``final.odb`` and ``final.spef`` with the SS Liberty,
+the ports driven by BUFx4_ASAP7_75t_R as in the mode constraints, and both pins timed from one tester
+clock with zero input delay (``create_clock -name tester -period 10000`` and ``set_input_delay 0 -clock
+tester`` on both ports, then ``report_arrival`` on each mux pin). The session was run once without a
+derate and once with the ±5% of the mode constraints. Each line gives early:late:
+
+.. code-block:: text
+
+   Without derate
+   == u_occ_spec.u_test_mux.u_mux/B1 net scan_clk
+   (tester ^) r 15.51:16.15 f 14.19:14.87
+   == u_occ_spec.u_test_mux.u_mux/B2 net net31299
+   (tester ^) r 195.93:208.73 f 198.55:209.55
+
+   With set_timing_derate -early 0.95 and -late 1.05
+   == u_occ_spec.u_test_mux.u_mux/B1 net scan_clk
+   (tester ^) r 14.74:16.96 f 13.48:15.62
+   == u_occ_spec.u_test_mux.u_mux/B2 net net31299
+   (tester ^) r 186.14:219.17 f 188.62:220.02
+   == u_occ_fit.u_test_mux.u_mux/B2 net net31299
+   (tester ^) r 186.12:219.14 f 188.61:220.00
+
+The late ``scan_en`` fall against the early ``scan_clk`` rise is 194.04 ps, or 205.28 ps derated. With
+100 ps of margin for tester channel skew, crosstalk and supply drop, that is 305 ps, which the protocol
+rounds up to 500 ps. The extractor now prints the same pairing from the SDF for every domain and corner,
+with the early ``scan_clk`` value taken from the SDF's early column:
+
+.. code-block:: text
+
+   At the test mux a late scan_en fall (209.55 ps) lags an early scan_clk rise (15.51 ps) by 194.04 ps, 205.29 ps with the derate
+   At the test mux a late scan_en rise (208.73 ps) lags an early scan_clk rise (15.51 ps) by 193.22 ps, 204.43 ps with the derate
+   At the test mux a late scan_en fall (107.88 ps) lags an early scan_clk rise (7.30 ps) by 100.58 ps, 106.34 ps with the derate
+
+The first two lines are clk_spec at SS and the last is clk_spec at FF. The clk_fit lines differ by less
+than 0.03 ps. The derated figure of the check is 205.29 ps because it uses the unrounded arrivals.
+
+A sweep of the spacing before a running ``scan_clk`` rise, at SS and 2 PLL phases per domain, shows
+where the simulation of the SS SDF (late value of every arc, 193.4 ps between the two pins) starts to
+fail:
+
+.. table:: scan_en changing a spacing before a scan_clk rise, run 13 at SS (passes of 2 PLL phases)
+
+   ============  ========  ========  ==========================================================
+   Spacing (ps)  clk_spec  clk_fit   Miss
+   ============  ========  ========  ==========================================================
+   150           0         0         glitch of 43.39 ps at the mux, runts at every probe and
+                                     3 pulses
+   190           0         0         glitch of 3.39 ps at the mux
+   192           0         0         glitch of 1.39 ps at the mux
+   193           0         0         glitch of 0.39 ps at the mux
+   194, 195,     2         2         none
+   200, 300,
+   500
+   ============  ========  ========  ==========================================================
+
+The protocol cases now use 500 ps as the closest spacing, with running ``scan_clk`` cases at 500, 1000
+and 2000 ps from each edge, and the cases at 200 and 300 ps are gone. ``make occ_timed_fails`` has a
+fourth spoil, ``close_spacing.cases``, which drops ``scan_en`` 150 ps before a running ``scan_clk``
+rise and must print ``glitch: the test mux select fell``.
+
+.. table:: Timed capture on run 13
+
+   =============================================  =============================  =============================
+   Figure                                         200 ps spacing                 500 ps spacing
+   =============================================  =============================  =============================
+   Margin at SS, nominal (late against early)     5.96 ps                        305.96 ps
+   Margin at SS, derated                          −5.28 ps                       294.72 ps
+   ``make occ_timed``                             64 of 64 runs, 176 of 176      64 of 64 runs, 176 of 176
+                                                  captures each (sign-off)       captures each
+   =============================================  =============================  =============================
+
+The runs on run 13's database, with ``BUILD`` set to a folder outside build/, ``FINAL_BUILD=build/flow``
+and ``CHECK_THREADS=4``:
+
+.. code-block:: text
+
+   make occ_timed         OCC_TIMED PASS, 1 min 21 s for both SDF files (the same bytes as sign-off's), 53 s without
+   make occ_timed_fails   control passes, and each spoil fails as it must, 2 min 12 s
+
+   occ_timed failed scan_en_close_to_scan_clk_rise, as it must
+     2 4850 after fall, 10.0 ns, running, 150 before rise         0/4       0/4
+   MISS at 158959.55 ps: glitch: the test mux select fell 43.39 ps after scan_clk rose at the mux
+
+Not checked: the TT corner, and the skew between the tester's channels, which only the margin covers.
+The settling of ``scan_en`` at the scan flops and clock gates before the next ``scan_clk`` rise (0.82 ns
+through the tree at SS) is not simulated, because the bench holds only the controller paths, and that
+rule asks for more than 500 ps before a rise. The 1.1 database has not been run.

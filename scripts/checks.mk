@@ -100,6 +100,7 @@ occ_timed_fails: $(TIMED_SDF)/band_aligner_ss.sdf
 	$(call occ_timed_spoil,one_pulse_window,tests/cases/occ_timed/control.cases,--spoil-window,1 rises and 1 falls)
 	$(call occ_timed_spoil,select_while_scan_clk_high,tests/cases/occ_timed/select_high.cases,,neither a PLL nor a scan_clk phase)
 	$(call occ_timed_spoil,short_window,tests/cases/occ_timed/short_window.cases,,capture 2: [01] rises)
+	$(call occ_timed_spoil,scan_en_close_to_scan_clk_rise,tests/cases/occ_timed/close_spacing.cases,,glitch: the test mux select fell)
 
 # Testbench runs longer than the sign-off time-out: weak tones over a period at k = 16, the closed loop
 # over 20 results at k = 4, 7 and 8, and resets in every cycle of every transfer between clocks.

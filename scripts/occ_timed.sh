@@ -48,7 +48,7 @@ run_paths() {
     echo "OCC_TIMED FAIL: clk_$domain paths at $corner not extracted"
     return 1
   fi
-  tail -3 "$folder/extract.log"
+  tail -4 "$folder/extract.log"
   if ! iverilog -g2012 -gspecify -ginterconnect -DPLL_PERIOD_PS="$period" -I "$folder" -o "$folder/tb.vvp" \
       -s occ_timed_tb tb/checks/occ_timed_tb.sv "$folder/occ_paths_$domain.v" "$folder/cell_models.v" "$models" \
       > "$folder/compile.log" 2>&1; then

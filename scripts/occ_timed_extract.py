@@ -15,6 +15,9 @@ INTERCONNECT = re.compile(r"\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(\([^()]*\))(?:\s+(
 SPECIFY_PATH = re.compile(r"^\s*(?:if\s*\((.*)\)\s*|(ifnone)\s+)?\((?:(posedge|negedge)\s+)?(\w+)\s*=>\s*\(?\s*(\w+)[^=]*=\s*0\s*;\s*$")
 CLOCK_BUFFERS = ("BUF", "INV", "HB")
 REGISTERS = ("DFF", "SDF")
+# on-chip variation of the mode constraints
+DERATE_EARLY = 0.95
+DERATE_LATE = 1.05
 
 
 def fail(message):
@@ -165,7 +168,13 @@ def pick(triple, choice):
     return float(value)
 
 
-def read_sdf(path, instances, choice, skipped):
+def early_and_late(triple):
+    if not triple.strip()[1:-1].strip():
+        return None
+    return {choice: pick(triple, choice) for choice in ("min", "max")}
+
+
+def read_sdf(path, instances, skipped):
     header = []
     interconnects = []
     delays = {name: [] for name in instances}
@@ -185,8 +194,8 @@ def read_sdf(path, instances, choice, skipped):
                 source = sdf_split_pin(match.group(1))
                 sink = sdf_split_pin(match.group(2))
                 if sink[0] in instances and (source[0] is None or source[0] in instances) and sink not in skipped:
-                    interconnects.append((source, sink, pick(match.group(3), choice),
-                                          pick(match.group(4) or match.group(3), choice)))
+                    interconnects.append((source, sink, early_and_late(match.group(3)),
+                                          early_and_late(match.group(4) or match.group(3))))
                 continue
             if stripped.startswith("(CELLTYPE"):
                 cell_type = stripped.split('"')[1]
@@ -210,8 +219,8 @@ def read_sdf(path, instances, choice, skipped):
                 match = IOPATH.match(stripped)
                 if not match:
                     fail(f"unparsed SDF line in {current}: {stripped}")
-                delays[current].append((condition, match.group(1), match.group(2),
-                                        pick(match.group(3), choice), pick(match.group(4) or match.group(3), choice)))
+                delays[current].append((condition, match.group(1), match.group(2), early_and_late(match.group(3)),
+                                        early_and_late(match.group(4) or match.group(3))))
                 condition = None
                 continue
             if stripped not in ("(DELAY", "(ABSOLUTE", ")", "(CELL"):
@@ -219,6 +228,15 @@ def read_sdf(path, instances, choice, skipped):
     if "(TIMESCALE 1ps)" not in header:
         fail(f"{path} is not in picoseconds")
     return header, interconnects, delays, cell_types
+
+
+def take_column(interconnects, delays, choice):
+    def value(pair):
+        return None if pair is None else pair[choice]
+
+    return ([(source, sink, value(rise), value(fall)) for source, sink, rise, fall in interconnects],
+            {name: [(condition, source, sink, value(rise), value(fall)) for condition, source, sink, rise, fall in arcs]
+             for name, arcs in delays.items()})
 
 
 def single(pair, choice):
@@ -419,7 +437,9 @@ def main():
     driven.update((leaf, pin) for pin in cells[leaf][1] if pin != "CLK" and pin not in outputs[cells[leaf][0]])
 
     # read the SDF of the chosen cells and write the models of state-dependent cells
-    header, interconnects, delays, cell_types = read_sdf(args.sdf, set(chosen), args.pick, driven)
+    header, sdf_wires, sdf_arcs, cell_types = read_sdf(args.sdf, set(chosen), driven)
+    columns = {choice: take_column(sdf_wires, sdf_arcs, choice) for choice in ("min", "max")}
+    interconnects, delays = columns[args.pick]
     for name in chosen:
         if name not in cell_types and cells[name][0].startswith(("TIEHI", "TIELO")):
             continue
@@ -515,9 +535,12 @@ def main():
         handle.write(")\n")
 
     # sum the SDF delays of each clock path, over every state-dependent arc
-    wire_delay = {sink: (source, rise, fall) for source, sink, rise, fall in interconnects}
+    wire_delays = {choice: {sink: (source, rise, fall) for source, sink, rise, fall in columns[choice][0]}
+                   for choice in columns}
 
-    def arrival(point, choices):
+    def arrival(point, choices, column=args.pick):
+        wire_delay = wire_delays[column]
+        delays = columns[column][1]
         low = {"rise": 0.0, "fall": 0.0}
         high = {"rise": 0.0, "fall": 0.0}
         instance, pin = point
@@ -594,6 +617,15 @@ def main():
         for edge in ("rise", "fall"):
             bounds[("mux", pin.lower(), signal, edge)] = (low[edge], high[edge])
 
+    # A scan_en edge must reach the test mux before the next scan_clk rise does. The worst case pairs the
+    # late scan_en path with the early scan_clk path, with and without the derate.
+    scan_clk_rise = arrival((test_mux, test_roles["B1"]), {}, "min")[0]["rise"]
+    spacings = []
+    for edge in ("fall", "rise"):
+        scan_en_edge = arrival((test_mux, test_roles["B2"]), {}, "max")[1][edge]
+        spacings.append((edge, scan_en_edge, scan_clk_rise, scan_en_edge - scan_clk_rise,
+                         DERATE_LATE * scan_en_edge - DERATE_EARLY * scan_clk_rise))
+
     # name the probes for the testbench
     clock_port = f"clk_{args.domain}"
     connections = [f".{clock_port}(clk_pll)", ".scan_clk(scan_clk)", ".scan_en(scan_en)", ".test_mode(test_mode)",
@@ -638,10 +670,12 @@ def main():
             handle.write(f"wire {sdf_pin(source)} {sdf_pin(sink)} {rise:.4f} {fall:.4f}\n")
         for key, (low, high) in sorted((key, value) for key, value in bounds.items() if isinstance(key, tuple)):
             handle.write(f"arrival {' '.join(key).lower()} {low:.4f} {high:.4f}\n")
-    lead = bounds[("mux", "b2", "scan_en", "fall")][0] - bounds[("mux", "b1", "scan_clk", "rise")][0]
-    lag = bounds[("mux", "b1", "scan_clk", "fall")][0] - bounds[("mux", "b2", "scan_en", "rise")][0]
-    print(f"At the test mux a scan_en fall lags a scan_clk rise by {lead:.2f} ps, "
-          f"and a scan_clk fall lags a scan_en rise by {lag:.2f} ps")
+        for edge, scan_en_edge, scan_clk_edge, difference, derated in spacings:
+            handle.write(f"spacing scan_en {edge} late {scan_en_edge:.4f} scan_clk rise early {scan_clk_edge:.4f} "
+                         f"difference {difference:.4f} derated {derated:.4f}\n")
+    for edge, scan_en_edge, scan_clk_edge, difference, derated in spacings:
+        print(f"At the test mux a late scan_en {edge} ({scan_en_edge:.2f} ps) lags an early scan_clk rise "
+              f"({scan_clk_edge:.2f} ps) by {difference:.2f} ps, {derated:.2f} ps with the derate")
     print(f"Extracted {len(chosen)} cells ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
           f"{len(interconnects)} wire delays and {len(special)} state-dependent cells into {args.out}/{module}.v")
     print(f"Leaf {leaf} is {len(path)} buffers below {root_gate}")
