@@ -127,6 +127,12 @@ period. Such a period is still converted and fitted, but the trim unit rejects i
 which an accumulator saturates adds one to SATURATIONS and marks its period in the same way. The exact
 assignment of events to periods is given in the specification (section "Frame checks and lane errors").
 
+In release 1.1 both counts saturate. One clk_spec cycle can add up to 2·LANES to LANE_ERRORS and up to
+LANES to SATURATIONS. An addition that would carry past 0xFFFFFFFF leaves the count at 0xFFFFFFFF, and
+it stays there, whatever follows, until rst_spec_n clears it to zero. A count that reads 0xFFFFFFFF
+therefore means at least that many events since the last reset. In release 1.0 both counts wrap at
+2^32, so after a long fault burst a count can read small. PERIODS and RESTARTS wrap in both releases.
+
 Trim bus
 --------
 
@@ -290,8 +296,10 @@ listed read as zero without an error.
    0x10C   GENERATION     ``[7:0]`` set generation of the active trims
    0x110   LAST_PERIOD    Last period that ended: ``[19:0]`` frames, ``[27:20]`` generation,
                           ``[28]`` lane error, ``[29]`` saturation, ``[30]`` bank
-   0x114   LANE_ERRORS    ``[31:0]`` lane error events, wrapping
-   0x118   SATURATIONS    ``[31:0]`` saturated lane beats, wrapping
+   0x114   LANE_ERRORS    ``[31:0]`` lane error events, saturating at 0xFFFFFFFF (release 1.0:
+                          wrapping)
+   0x118   SATURATIONS    ``[31:0]`` saturated lane beats, saturating at 0xFFFFFFFF (release
+                          1.0: wrapping)
    0x11C   LANE_FLAGS     ``[LANES−1:0]`` lanes with an error in the open period, ``[LANES+7:8]``
                           lanes with an error in the last period that ended
    ======  =============  =======================================================================

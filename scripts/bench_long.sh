@@ -5,7 +5,11 @@ set -euo pipefail
 out=${1:?output folder}
 shift
 top=${BENCH_TOP:-band_aligner_tb}
-rtl_dir=${BENCH_RTL_DIR:-rtl}
+
+# A copy of the sources, such as build/eco/src, has its own design.json, which names its files from the
+# project's root.
+source=${BENCH_SOURCE_DIR:+$BENCH_SOURCE_DIR/}
+rtl_dir=${BENCH_RTL_DIR:-${source}rtl}
 jobs=${BENCH_JOBS:-3}
 extra_files=${BENCH_EXTRA_FILES:-}
 mkdir -p "$out"
@@ -19,11 +23,11 @@ fi
 
 # build the bench as the sign-off command does, from the lists in design.json
 rtl_files=()
-for file in $(jq -r '.files[]' design.json); do
-  rtl_files+=("$rtl_dir/${file#rtl/}")
+for file in $(jq -r '.files[]' "${source}design.json"); do
+  rtl_files+=("$rtl_dir/${file#"${source}"rtl/}")
 done
-bench_files=($(jq -r '.bench.files[]' design.json) $extra_files)
-for file in "${rtl_files[@]}" "${bench_files[@]}" macros/*.v; do
+bench_files=($(jq -r '.bench.files[]' "${source}design.json") $extra_files)
+for file in "${rtl_files[@]}" "${bench_files[@]}" "${source}"macros/*.v; do
   test -f "$file" || { echo "BENCH_LONG FAIL: missing $file"; exit 1; }
 done
 echo "== bench_long: building $top from ${#rtl_files[@]} RTL files in $rtl_dir"
@@ -31,8 +35,9 @@ start=$(date +%s)
 rm -rf "$out/obj" "$out"/run.*.log
 if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups "$jobs" \
-    --output-split-cfuncs 1000 --Mdir "$out/obj" --prefix Vbench --top-module "$top" -o bench -Itb -Itb/model \
-    -I"$rtl_dir" macros/*.v "${rtl_files[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1 \
+    --output-split-cfuncs 1000 --Mdir "$out/obj" --prefix Vbench --top-module "$top" -o bench \
+    -I"${source}"tb -I"${source}"tb/model -I"$rtl_dir" "${source}"macros/*.v "${rtl_files[@]}" "${bench_files[@]}" \
+    > "$out/build.log" 2>&1 \
     || ! python3 scripts/split_long_tasks.py "$out/obj" >> "$out/build.log" 2>&1 \
     || ! make -s -C "$out/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1; then
   tail -30 "$out/build.log"
