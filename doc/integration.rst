@@ -36,9 +36,8 @@ every flow stage.
    ============================  ==========================================================================
 
 The Liberty views were written from the functional SDC, one corner in each session, with the drivers of
-the input ports removed, so your own drivers add their delay. The SDC files source ``sdc.tcl`` of the
-installed sign-off command (``/opt/signoff/sdc.tcl``), which places each port budget against the mean
-clock arrival at the block's registers. Read them where that command is installed.
+the input ports removed, so your own drivers add their delay. The SDC files read in any timer without
+other files, and their port delays are explained in section "Hand-off constraints".
 
 Outline and pins
 ----------------
@@ -107,8 +106,7 @@ integration" (section "Clock insertion").
 Port timing by mode
 -------------------
 
-Every input and output delay counts from the mean clock arrival at the block's registers. The SDC names
-as reference pin the clock pin of the register that lies nearest that mean. An input delay of 355 ps
+Every input and output delay counts from the mean clock arrival at the block's registers. An input delay of 355 ps
 therefore means that the data must be stable at the pin from 355 ps after the clock edge, as the block's
 registers see it on average, until the next such edge. An output delay of 400 ps means that the block
 drives each new value at least 400 ps before the next mean edge, and the minimum of 0 that it holds the
@@ -151,6 +149,64 @@ pclk. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF in every
 
 A reset port asserts asynchronously in every domain, so only its release is timed, by one period of
 the clock of each synchronizer that it reaches.
+
+Hand-off constraints
+--------------------
+
+The hand-off folder holds one SDC for each mode: ``band_aligner_func.sdc``, ``band_aligner_shift.sdc``
+and ``band_aligner_capture.sdc``. Each keeps the clocks, uncertainty, case analysis, derates, drivers,
+loads and exceptions of the project's own constraints for that mode, with their comments, and sets every
+clock propagated. No file sources another file or calls a procedure of the sign-off command.
+
+In the project's constraints a port budget is placed against the mean clock arrival by the sign-off
+command's own Tcl, which runs in the timer. The hand-off files give each delay as a plain number against
+the clock at the port instead. The mean is taken over every register of the clock, midway between its
+early and late arrival, with clock gates and macros left out. The ``handoff`` stage measured it on the
+final database with its extraction (the SPEF of the hand-off folder), in one session for each mode and
+corner: SS for the ``-max`` delays and FF for the ``-min`` delays, as sign-off times them. The mean is
+added to an input budget and taken from an output budget, because an output budget is the time that
+the block leaves outside it. The header of each file lists its budgets, means and delays.
+
+.. table:: Resolved port delays (final database of run 13, in ps)
+
+   =======  ======================  ========  =========  =============  ===============
+   Mode     Ports                   Clock     Budget     Mean arrival   Delay
+                                              max / min  SS / FF        max / min
+   =======  ======================  ========  =========  =============  ===============
+   func     ``bin_*`` in            clk_spec  355 / 0    249.6 / 179.9  604.6 / 179.9
+   func     ``trim_*`` out          clk_spec  400 / 0    249.6 / 179.9  150.4 / -179.9
+   func     APB in                  pclk      4000 / 0   138.3 / 86.6   4138.3 / 86.6
+   func     APB out                 pclk      4000 / 0   138.3 / 86.6   3861.7 / -86.6
+   shift    ``scan_in*``            scan_clk  4000 / 0   249.6 / 173.6  4249.6 / 173.6
+   shift    ``scan_out*``           scan_clk  4000 / 0   249.6 / 173.6  3750.4 / -173.6
+   capture  ``bin_*`` in            clk_spec  355 / 0    281.0 / 198.5  636.0 / 198.5
+   capture  ``trim_*`` out          clk_spec  400 / 0    281.0 / 198.5  119.0 / -198.5
+   capture  APB in, ``scan_in*``    scan_clk  4000 / 0   218.4 / 131.9  4218.4 / 131.9
+   capture  APB out, ``scan_out*``  scan_clk  4000 / 0   218.4 / 131.9  3781.6 / -131.9
+   =======  ======================  ========  =========  =============  ===============
+
+The scan ports in the functional mode count from the ``scan_clk`` port and keep their budgets
+unchanged. At TT the files keep the SS and FF figures.
+
+Sign-off times the same budgets against the register nearest the mean, and the timer derates that
+register's clock path like any other. Timed with OpenSTA on the hand-off netlist and SPEF of run 13, the
+worst slack of each port group in func and capture differs by 7 to 16 ps between the two. In func at SS,
+for example, the ``bin_*`` inputs have 160.0 ps of setup slack with the reference register and 175.2 ps
+with the hand-off file, and the ``trim_*`` outputs 184.3 ps and 169.1 ps. A ``set_max_delay
+-ignore_clock_latency`` leaves out the reference register's arrival but keeps a plain delay whole. This
+touches only the paths from the last flops of the clk_spec and clk_fit chains to ``scan_out`` in
+capture, which the tester does not strobe, and there the hand-off file leaves 218.4 ps more (6019.5 ps of
+slack against 5801.1 ps).
+
+To check the files, run ``make check_handoff_sdc``. For each mode it reads the hand-off netlist, the SS
+SPEF and the kit's SS Liberty with the two macros' Liberty into OpenSTA, and then the SDC. It fails when
+the SDC sources a file outside the hand-off folder (searched for before the file is read), when
+reading gives an error or a warning, and when an endpoint is left unconstrained. Two kinds of endpoint
+that OpenSTA lists are not counted: those bounded by a ``set_max_delay`` alone, such as the lane inputs
+in shift, and those checked against a clock pin that case analysis holds constant, such as the clock
+controllers' own registers in shift. Set ``HANDOFF_DIR`` to check another folder (the default is
+``build/flow/handoff``). ``make check_handoff_sdc_fails`` puts the project's own SDC files beside the
+hand-off netlist and SPEF and expects the check to fail in every mode.
 
 Resets
 ------

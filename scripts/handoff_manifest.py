@@ -19,9 +19,9 @@ VIEWS = (
     ("{design}_ss.spef", "final", "flow/final.tcl (extract_parasitics)", "results/final.spef"),
     ("{design}_tt.spef", "final", "flow/final.tcl (extract_parasitics)", "results/final.spef"),
     ("{design}_ff.spef", "final", "flow/final.tcl (extract_parasitics)", "results/final.spef"),
-    ("{design}_func.sdc", "handoff", "constraints, copied by flow/handoff.tcl", "constraints/{design}_func.sdc"),
-    ("{design}_shift.sdc", "handoff", "constraints, copied by flow/handoff.tcl", "constraints/{design}_shift.sdc"),
-    ("{design}_capture.sdc", "handoff", "constraints, copied by flow/handoff.tcl", "constraints/{design}_capture.sdc"),
+    ("{design}_func.sdc", "handoff", "flow/handoff.tcl, budgets from flow/handoff_sdc.tcl", "constraints/{design}_func.sdc"),
+    ("{design}_shift.sdc", "handoff", "flow/handoff.tcl, budgets from flow/handoff_sdc.tcl", "constraints/{design}_shift.sdc"),
+    ("{design}_capture.sdc", "handoff", "flow/handoff.tcl, budgets from flow/handoff_sdc.tcl", "constraints/{design}_capture.sdc"),
 )
 
 MANIFEST = "MANIFEST.txt"
