@@ -13,7 +13,7 @@ with open(os.path.join(reports, "clock_tree_edges.txt")) as source:
         domain, level, kind, x0, y0, x1, y1 = line.split()
         edges.setdefault(domain, []).append((int(level), kind, float(x0), float(y0), float(x1), float(y1)))
 if set(edges) != {"spec", "fit"}:
-    raise SystemExit("clock_tree_picture: expected the spec and fit trees, found %s" % sorted(edges))
+    raise RuntimeError("clock_tree_picture: expected the spec and fit trees, found %s" % sorted(edges))
 
 # draw each tree with a layer for each level, sinks as short stubs
 for domain, items in sorted(edges.items()):
