@@ -208,14 +208,19 @@ $(call stamp,views): | $(call stamp,final)
 # physical-only cells, and the SDC of every mode, with a manifest of their sources and stage keys
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SDC := $(foreach mode,func shift capture,constraints/$(DESIGN)_$(mode).sdc)
-KEY_handoff := $(call key,flow/handoff.tcl $(HANDOFF_SDC) $(COMMON),$(KEY_views))
+KEY_handoff := $(call key,flow/handoff.tcl flow/handoff_sdc.tcl $(HANDOFF_SDC) $(COMMON),$(KEY_views))
 
 .PHONY: redo_handoff
 redo_handoff:
 	rm -f $(STAMPS)/handoff.*
 
+# Measure each mode's mean clock arrivals at both corners, one session each, then write the views.
+handoff_views = for mode in func shift capture; do for corner in ss ff; do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl || exit 1; done; done \
+	  && HANDOFF_DIR=$(1) $(OPENROAD) flow/handoff.tcl
+
 $(call stamp,handoff): | $(call stamp,views)
-	$(call run_stage,handoff,HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,handoff,$(call handoff_views,$(HANDOFF)))
 
 handoff: $(call stamp,handoff)
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF) --stamps $(STAMPS) \
@@ -223,6 +228,9 @@ handoff: $(call stamp,handoff)
 
 # simulation checks of the project's own: four-state reset, clock controller capture, scan shift
 include scripts/checks.mk
+include eco/eco.mk
+include eco/bench.mk
+include scripts/handoff.mk
 
 # Clock insertion and skew, SLVT share and utilization on the final database
 .PHONY: targets
@@ -232,25 +240,40 @@ targets:
 
 # Idle-to-full standard-cell power ratio, from two windows of the workload run at the typical corner
 .PHONY: power_ratio
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 power_ratio:
-	python3 scripts/power_ratio.py signoff/$(DESIGN).toml $(BUILD)/checks/power_ratio
+	python3 scripts/power_ratio.py $(SIGNOFF_CONFIG) $(BUILD)/checks/power_ratio
 
-# Sign-off: the flow from this checkout to the hand-off views, the sign-off command in full, and the
-# project's own checks of the targets that the command does not measure. The command runs beside the
-# own checks, every part runs, and the target fails if any part failed.
-OWN_CHECKS := targets four_state occ_capture occ_timed scan_shift power_ratio
-signoff: handoff
-	@mkdir -p $(BUILD)/checks
+# Sign-off of both releases: the flow from this checkout to the 1.0 hand-off views, the 1.1 ECO on the
+# 1.0 database to its own hand-off views, the sign-off command in full on each configuration, and the
+# project's own checks of the targets that the command does not measure, on each database. The two
+# sign-off runs go one after the other, since each writes its rows of runs/signoff.csv, and beside the
+# own checks. Every part runs, and the target fails if any part failed.
+OWN_CHECKS := targets four_state occ_capture occ_timed scan_shift power_ratio check_handoff_sdc
+ECO_CHECK_VARS := BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SYNTH_NETLIST=$(ECO_RESULTS)/1_synth.v \
+  RTL_DIR=$(ECO_SRC)/rtl OCC_RTL_DIR=$(ECO_SRC)/rtl SCAN_NETLIST=$(ECO_RESULTS)/final.v KIT_LIB_DIR=$(KIT_LIB_DIR) \
+  HANDOFF_DIR=$(ECO_HANDOFF)
+signoff: handoff eco_handoff
+	@mkdir -p $(BUILD)/checks $(ECO_BUILD)/checks
+	@ln -sfn ../flow/kit $(ECO_BUILD)/kit
 	@failed=""; \
-	( signoff run signoff/$(DESIGN).toml --record > $(BUILD)/checks/signoff.log 2>&1; echo $$? > $(BUILD)/checks/signoff.status ) & \
+	( signoff run signoff/$(DESIGN).toml --record > $(BUILD)/checks/signoff.log 2>&1; echo $$? > $(BUILD)/checks/signoff.status; \
+	  signoff run signoff/$(DESIGN)_eco.toml --record > $(ECO_BUILD)/checks/signoff.log 2>&1; \
+	  echo $$? > $(ECO_BUILD)/checks/signoff.status ) & \
 	for check in $(OWN_CHECKS); do \
+	  echo "== 1.0: $$check"; \
 	  $(MAKE) --no-print-directory SCAN_NETLIST=$(RESULTS)/final.v $$check || failed="$$failed $$check"; \
 	done; \
+	for check in $(OWN_CHECKS) eco_bench_probe; do \
+	  echo "== 1.1: $$check"; \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed eco:$$check"; \
+	done; \
 	wait; \
-	cat $(BUILD)/checks/signoff.log; \
+	cat $(BUILD)/checks/signoff.log $(ECO_BUILD)/checks/signoff.log; \
 	[ "$$(cat $(BUILD)/checks/signoff.status)" = 0 ] || failed="$$failed signoff"; \
+	[ "$$(cat $(ECO_BUILD)/checks/signoff.status)" = 0 ] || failed="$$failed eco:signoff"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and own checks passed"
+	echo "Sign-off and own checks passed for 1.0 and 1.1"
 
 # Hold a placed database to the floorplan and scan targets.
 CHECK_DB ?= $(RESULTS)/3_3_detail_place.odb
@@ -268,11 +291,14 @@ check_floorplan_fails:
 	  echo "check_floorplan failed on the spoiled floorplan, as it must"; \
 	fi
 
-# Continuous integration: the bench, its mutants and coverage, the flow through scan stitching, the early sign-off run on
-# the stitched database, whose chains give the scan ports' bounds their paths, and the floorplan check.
+# Continuous integration: the bench, its mutants and coverage, the 1.1 bench on the patched copy, the flow through
+# scan stitching, the early sign-off run on the stitched database, whose chains give the scan ports' bounds their
+# paths, and the floorplan check.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS)
+	$(MAKE) eco_source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
 	$(MAKE) BUILD=build/ci scan_stitch
 	signoff run signoff/$(DESIGN).toml --early build/ci/results/3_4_scan_stitch.odb
 	$(MAKE) BUILD=build/ci CHECK_DB=build/ci/results/3_1_global_place.odb check_floorplan check_floorplan_fails

@@ -336,6 +336,96 @@ set from the measured arrivals.
 The estimate comes from the placed tree with wires at the M6 resistance (run 09 before routing), and
 the skew budget of 80 ps covers the spread of the region wires and the macro leaves.
 
+Engineering changes
+-------------------
+
+A change after release 1.0 is made on the 1.0 layout, not by a new build. The 1.0 RTL and flow scripts
+stay as they are, so that ``make`` rebuilds the 1.0 database, and the change is a patch to a copy of the
+sources (``eco/*.patch``, applied under ``build/eco/src``) with a script that edits the 1.0 final
+database (``eco/``). Each release has its own sign-off configuration with the same limits.
+
+Release 1.1: saturating error counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0, LANE_ERRORS and SATURATIONS wrap at 2^32, so after a long fault burst a count can read
+small and a broken lane looks clean. In release 1.1 an addition that would carry out of bit 31 leaves the
+count at all ones until rst_spec_n. The registers are ``error_events`` and ``saturated_beats`` in bank
+control. Their increments are at most 2·LANES and LANES per clk_spec cycle, so both fit in four bits.
+PERIODS and RESTARTS still wrap, and nothing else changes.
+
+Logic. Bank control synthesized alone with the frozen synthesis script (``make eco_unit_cones``) has
+357 and 183 cells in the next-state cones of the two counters in 1.0, and 354 and 186 in 1.1. Synthesis
+folds the carry out into the adder and the saturation into the last gate of each bit, so a new build
+would hardly grow. The ECO cannot rebuild the 1.0 adders without removing about 540 placed cells, so it
+keeps them and adds the saturation beside them. With ``n`` the old next value (the 1.0 D net) and ``c``
+the count (the inverse of the flop's QN):
+
+- ``high = ~reset & (c[31:4] == all ones)``. With those bits set, the upper bits of the sum are all ones
+  without a carry out of the low nibble and all zeros with one, so bits 4 to 31 saturate as
+  ``n[i] | high``.
+- For the same reason the carry out of bit 31 is ``carry = high & ~n[4]``, and bits 0 to 3 saturate as
+  ``n[i] | carry``.
+- The 1.0 next-state logic already clears on reset, so the reset enters only ``high``.
+
+.. table:: Cells added for each counter
+
+   =================  =====  =========================================================
+   Cell               Count  Function
+   =================  =====  =========================================================
+   OR4x1              8      a clear bit in each group of four of ``c[31:4]``, and
+                             the first four groups together
+   OR3x1              2      the last three groups, and ``~high`` for the carry
+   NOR3x1             1      ``high``, with the active-high reset
+   BUFx4f             1      ``high`` to its 28 loads
+   NOR2x1             1      ``carry``, from ``~high`` and ``n[4]``
+   OR2x2              32     the saturated next value of each bit
+   =================  =====  =========================================================
+
+That is 45 cells for each counter and 90 in all, in LVT like the 1.0 flops. The equivalence with the 1.1
+synthesis holds for every four-bit increment, not only for those that the lanes can produce.
+
+Placement. The cells go beside the counters' flops, which bank control places at x = 97 to 111 um and
+y = 30 to 50 um, each cell first at the centre of the flops that it serves. The rows there are full, so
+the fill within 5 um of each new cell is taken out, and the new cells are placed legally with every 1.0
+cell locked. Every removed fill cell that no new cell overlaps or abuts is put back under its own name,
+and the fill stage fills the rest, because a fill cell must take the threshold flavour of its
+neighbour. The reset is taken from the clk_spec reset tree net whose driver is nearest the counters,
+found by walking the tree from ``u_reset_control.spec_reset_reg``.
+
+Timing. Run 13's sign-off slack at the counters' D pins is at least 84.4 ps at SS
+(``error_events[29]``, from a lane's ``s0_valid``) and at least 136.2 ps for ``saturated_beats``. Every
+bit gains one OR2, about 25 ps at SS with its wire. ``high`` starts at the counters' own flops and
+passes five cells, so it arrives far ahead of the adders. The carry starts at ``n[4]`` (118.1 ps in run
+13 for ``error_events``) and passes the NOR2 and the OR2, about 50 ps, which leaves about 60 ps on bits 0
+to 3. A carry taken from a compare of the low nibble (``n[3:0] < c[3:0]``) would pass five cells from
+``n[2]`` and miss setup by about 5 ps, so it is not used.
+
+Hold at FF on these D pins was at least 27.6 ps in run 13. The OR2 only adds delay to the 1.0 paths.
+``high`` makes new paths between the counter's own flops (QN through OR4, OR4, NOR3, BUFx4f and OR2 into
+D, five cells), which leave about 32 ps of hold on bits 4 to 10. The repair step still runs in every
+mode at SS and FF, with the 5 ps margins of the 1.0 ECO, and may size only the new cells and add
+buffers.
+
+Routing. The nets to route again are the 64 old next-value nets (their flop pin moves to an OR2), the
+56 QN nets of bits 4 to 31 (a new OR4 load), the reset net and the 90 new nets: 211 nets, routed
+globally and then in detail with every other wire in place.
+
+Targets. These are the ECO's own, as goals of its sign-off configuration on the figures of the
+``frozen`` check. That check compares the cells that have signal pins, so fill cells are not counted in
+its figures.
+
+.. table:: ECO targets
+
+   ==============  ======  ==============================================================
+   Figure          Limit   Derivation
+   ==============  ======  ==============================================================
+   cells_moved     0       every 1.0 cell stays where it is
+   cells_added     180     twice 90: the new cells, with no repair cells expected
+   cells_removed   0       no 1.0 cell with signal pins is removed
+   nets_rerouted   430     twice 215: the 211 nets above and a few that the router
+                           reroutes around them
+   ==============  ======  ==============================================================
+
 Unit sections
 -------------
 
