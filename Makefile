@@ -253,7 +253,7 @@ OWN_CHECKS := targets four_state occ_capture occ_timed scan_shift power_ratio ch
 ECO_CHECK_VARS := BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SYNTH_NETLIST=$(ECO_RESULTS)/1_synth.v \
   RTL_DIR=$(ECO_SRC)/rtl OCC_RTL_DIR=$(ECO_SRC)/rtl SCAN_NETLIST=$(ECO_RESULTS)/final.v KIT_LIB_DIR=$(KIT_LIB_DIR) \
   HANDOFF_DIR=$(ECO_HANDOFF)
-signoff: handoff eco_handoff
+signoff: handoff eco_handoff eco_synth
 	@mkdir -p $(BUILD)/checks $(ECO_BUILD)/checks
 	@ln -sfn ../flow/kit $(ECO_BUILD)/kit
 	@failed=""; \

@@ -114,7 +114,8 @@ $(call eco_stamp,final): | $(call eco_stamp,fill)
 $(call eco_stamp,views): | $(call eco_stamp,final)
 	$(call eco_stage,views,for corner in ss tt ff; do $(ECO_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; done)
 
-# Hand-off views of 1.1, written by the base flow's hand-off script from the ECO's results
+# Hand-off views of 1.1, written by the base flow's hand-off script from the ECO's results, with the
+# synthesized netlist of the patched copy, which the 1.1 sign-off compares the layout with
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 KEY_eco_handoff := $(call key,flow/handoff.tcl flow/handoff_sdc.tcl $(HANDOFF_SDC) $(COMMON),$(KEY_eco_views))
 ECO_MANIFEST_STAGES := source synth insert route repair fill final views handoff
@@ -126,7 +127,7 @@ redo_eco_handoff:
 $(call eco_stamp,handoff): | $(call eco_stamp,views)
 	$(call eco_stage,handoff,export $(ECO_ENV) && $(call handoff_views,$(ECO_HANDOFF)))
 
-eco_handoff: $(call eco_stamp,handoff)
+eco_handoff: $(call eco_stamp,handoff) $(call eco_stamp,synth)
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --handoff $(ECO_HANDOFF) --stamps $(ECO_STAMPS) \
 	  $(foreach stage,$(ECO_MANIFEST_STAGES),--key $(stage)=$(KEY_eco_$(stage)))
 
