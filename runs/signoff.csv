@@ -19,3 +19,23 @@ band_aligner,setup_slack_ns,0.005275
 band_aligner,synth_cells,125600
 band_aligner,timed_endpoints,84206
 band_aligner,wire_length_um,642616
+band_aligner_eco,bench_bins_per_cycle,4
+band_aligner_eco,bench_fit_cycles,10856
+band_aligner_eco,bench_full_end_ns,31630.8
+band_aligner_eco,bench_full_start_ns,826.9
+band_aligner_eco,bench_idle_end_ns,49706.4
+band_aligner_eco,bench_idle_start_ns,45706.4
+band_aligner_eco,cell_area_um2,16909.1
+band_aligner_eco,core_area_um2,37482
+band_aligner_eco,die_area_um2,39207.8
+band_aligner_eco,excepted_endpoints,6921
+band_aligner_eco,exceptions,51
+band_aligner_eco,hold_slack_ns,0.005122
+band_aligner_eco,max_delays_ns,12.8089
+band_aligner_eco,outline_aspect,1.48604
+band_aligner_eco,period_ns,0.8889
+band_aligner_eco,power_mw,205.606
+band_aligner_eco,setup_slack_ns,0.005275
+band_aligner_eco,synth_cells,125867
+band_aligner_eco,timed_endpoints,84206
+band_aligner_eco,wire_length_um,643023
