@@ -267,3 +267,66 @@ measured figure.
      - The 574-register clk_fit gate would drive 20 leaves from one tap.
      - A large clock gate drives one tap for each region of about 320 of its registers.
      - Run 13: the solver's 574-register clk_fit gate drives taps of its own and moved up to the root gate, 41.8 ps late before the move; clk_fit skew 39.4 ps at SS on the final database (make targets).
+
+Release 1.1 ECO plan
+--------------------
+
+The plan of the saturating error counters (specification, section "Engineering changes") was read
+against the requirements by a reviewer who had no part in it, before the ECO run of record. The cases
+were worked on the plan, its scripts and a trial placement of its first version (108 cells). The timing
+figures of the failing cases are estimates: OpenSTA on placement parasitics, each endpoint's change
+added to its run 13 sign-off slack. The plan was changed for every row.
+
+.. list-table:: Findings on the ECO plan
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The first plan took the carry from a compare of the low nibble (``n[3:0] < c[3:0]``), which fed
+       all four low OR2s. Its binding input is ``n[2]`` (132.4 ps in run 13), which arrives 10.5 ps later
+       under the new loads and passes five cells (127.0 ps), so ``error_events[2]`` misses setup at SS
+       by about 5 ps, and bits 0 to 3 by 5 to 19 ps. The repair may size only new cells.
+     - The carry is ``high & ~n[4]``: with the count's bits 31 to 4 all ones, the sum's bits 31 to 4
+       are all zeros exactly when the low nibble carries. Two cells from ``n[4]`` (118.1 ps in run
+       13), and 90 cells in all instead of 108.
+     - Run 14, ECO sign-off: setup at SS +5.3 ps in func and capture, the 1.0 worst path; the counters' D pins keep +38.9 ps (``error_events[0]``, flow extraction, ``build/eco/reports/counters_eco_after.txt``), and the repair step changed no cell.
+   * - E2
+     - serious
+     - ``[frozen] except = ["FILLER_*"]`` matches no change, because the frozen check compares only
+       cells with signal pins, and an exception that matches nothing fails the check.
+     - The ``[frozen]`` table has no exception, and a comment gives the reason.
+     - Run 14, ECO sign-off: frozen passes 6 of 6 items (ports, pins, pin order, outline, clock tree, placement).
+   * - E3
+     - minor
+     - The goals were derived from fill counts that the frozen figures do not include, so
+       ``cells_removed`` would read 0 against 860, and a repair of over 300 cells would still pass.
+     - Goals from cells with signal pins: cells_added at most 180, cells_removed 0, nets_rerouted at
+       most 430 (specification, "Engineering changes").
+     - Run 14, ECO sign-off goals: cells_added 90, cells_removed 0, cells_moved 0, nets_rerouted 233, all within their limits.
+   * - E4
+     - minor
+     - Fill cells put back beside a new cell keep their old threshold flavour, so two single-site RVT
+       fill cells sat between LVT cells after the trial placement. The kit's DRC deck has no rule on
+       threshold implants, so no check would see it.
+     - Only fill cells that no new cell overlaps or abuts go back. The fill stage, which takes the
+       flavour of the neighbours, fills the rest.
+     - By construction in ``eco/edit_procs.tcl`` and ``eco/fill.tcl``. No check was written for the flavour of fill against its neighbours, and the sign-off DRC has no such rule, so this stays unchecked.
+   * - E5
+     - minor
+     - The plan said hold only gains, but ``high`` makes new paths between a counter's own flops (QN
+       through five cells into D), which take hold on bits 4 to 10 from about 53 to about 32 ps at FF.
+     - The plan names these paths and their margin. Nothing fails.
+     - Run 14: hold at FF on the counters' D pins +39.5 ps (flow extraction), and the ECO sign-off's worst hold is +5.1 ps in every mode, the 1.0 figure.
+
+Checked and found sound: the equivalence of the saturation logic with the patched RTL over 690,496
+cases (reset high and low, every four-bit increment, counts near 0xFFFFFFFF and random counts); scan
+chains and scan enables untouched by the new cells; setup on bits 4 to 31 and on SATURATIONS; the legal
+placement of every new cell with every 1.0 cell locked and within 8.5 um of a tap; a lone rst_spec_n
+on a saturated count, which clears it (an APB read during the reset ends in apb_pslverr); and the
+choice of the reset net and the load of the buffered ``high``.

@@ -8,6 +8,18 @@ runs on three asynchronous clocks (clk_spec at 1.125 GHz, clk_fit at 900 MHz and
 on ``scan_clk`` in test. The figures below are those of run 13 (commit 1504402), taken from its final
 database after the routed ECO. That layout passes the full sign-off command (section "Sign-off").
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with saturating LANE_ERRORS and SATURATIONS, made as an ECO on the 1.0
+layout (specification, section "Engineering changes"). Ports, pins, outline, clock trees and the
+placement of every 1.0 cell are unchanged, so the abstract, the port timing and the test structures of
+this guide hold for both releases. The ECO adds 90 cells beside the two counters in bank control and
+routes 233 nets again. ``make eco_handoff`` writes the 1.1 views to ``build/eco/handoff/`` with their own
+manifest, in the same form as the 1.0 views below. The register change is described in the interface
+description (sections "Bin lanes" and "Register map"). The figures of this guide are those of run 13
+(release 1.0). Run 14 gives release 1.1 the same worst setup and hold slack at sign-off.
+
 Hand-off views
 --------------
 
@@ -365,9 +377,9 @@ None of these is a sign-off miss, but each can matter at the chip level. The fig
    ===============================================  ====================================================
    Item                                             Figure
    ===============================================  ====================================================
-   ``scan_en`` to the test muxes against the        Up to 220.0 ps at SS through the ``scan_en`` tree,
-   tester's 200 ps spacing                          about 6 ps of margin after the ``scan_clk`` path
-                                                    (test integration guide, "Test enables")
+   ``scan_en`` settle time before a ``scan_clk``    0.82 ns at SS through the ``scan_en`` tree, more
+   rise                                             than the 500 ps that the test muxes need (test
+                                                    integration guide, "Test enables")
    Reference register of the ``scan_in`` budget     The sign-off command picks one register at each
                                                     corner and the flow one for both, so shift hold on
                                                     ``scan_in[0]`` passes by margin (+7.7 ps at FF)

@@ -163,6 +163,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 134,527
      - 16,900.7 (sign-off)
+   * - `14-saturating-counter-eco`_
+     - defe70b (release 1.1)
+     - 1.1 ECO on the 1.0 database from a clean clone; make signoff on both releases (SIGNOFF PASS for both)
+     - +5.3 (func and capture at SS, sign-off, 1.1)
+     - 0
+     - +5.1 (every mode at FF, sign-off, 1.1)
+     - 0
+     - 0 router violations
+     - 134,617
+     - 16,909.1 (sign-off)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -176,3 +186,4 @@ standard-cell area without macros, taps or fill.
 .. _10-closure-trees-and-hold: 10-closure-trees-and-hold.rst
 .. _12-scan-enable-tree-and-routed-eco: 12-scan-enable-tree-and-routed-eco.rst
 .. _13-routed-budgets-and-threshold-eco: 13-routed-budgets-and-threshold-eco.rst
+.. _14-saturating-counter-eco: 14-saturating-counter-eco.rst
