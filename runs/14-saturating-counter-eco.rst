@@ -238,6 +238,19 @@ exactly the 64 counter registers:
 
    fail registers: 64 of 13157 registers' next states differ from the synthesised netlist: u_bank_control.error_events[0]_reg, ...
 
+Release runs
+------------
+
+``signoff run --release`` ran on run 14's build after the record: band_aligner at defe70b (its rows in
+runs/signoff.csv did not change) and band_aligner_eco at 7232ed1, which adds its rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS band_aligner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS band_aligner_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not checked
 --------------------
 

@@ -10,98 +10,117 @@ project's own Yosys and OpenROAD Tcl flow. The specification is [doc/specificati
 the ports and registers are in [doc/interface.rst](doc/interface.rst), and the plan's review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed band_aligner of run 13 with fill, the 16 accumulator macros in four lane rows and the FIFO macro east of them](doc/layout.png)
+The design is at release 1.1: release 1.0 with the error counters LANE_ERRORS and SATURATIONS
+saturating at 0xFFFFFFFF instead of wrapping, made as an ECO on the 1.0 layout (specification, section
+"Engineering changes").
 
-The picture is scripts/layout_picture.py on run 13's final DEF (`PICTURE_DEF=final.def`).
+![Final placement of release 1.1 (run 14) without fill, standard cells coloured by unit, the 16 accumulator macros in four lane rows and the FIFO macro east of them, pin sides marked](doc/layout_1_1.png)
 
-The fast clock trees of run 13, one colour for each level from the controller (black) to the leaves:
-[clk_spec](doc/clock_tree_spec.png) and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`).
+The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.png](doc/layout.png) is
+the same drawing of 1.0 (run 13). The fast clock trees of run 13, one colour for each level from the
+controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png) and [clk_fit](doc/clock_tree_fit.png)
+(`make clock_pictures`). The ECO leaves the trees as they are.
 
-**Status: signed off, release 1.0.** Run 13 built commit 1504402 from a clean clone with
-`make THREADS=12 signoff`: the flow on the fixed outline of the specification (section "Floorplan"),
-the routed ECO, fill, the final and hand-off views, the sign-off command in full with `--record`, and
-the project's own checks. Its stages through detailed routing ran first at commit b1bca5a, whose
-inputs to those stages are the same by the flow's content keys, and the rest at 1504402 in the same
-build ([runs/13-routed-budgets-and-threshold-eco.rst](runs/13-routed-budgets-and-threshold-eco.rst)).
-The sign-off command gave SIGNOFF PASS (28 checks passed, 6 not
-applicable), and every own check passed. `signoff run --release` on the same build also gave
-SIGNOFF PASS. Release 1.0 is commit 1504402 with run 13's recorded figures (commit 931d354). Every figure
-below comes from run 13 unless a row names another run. The run records are in
-[runs/](runs/README.rst), and [signoff/pending](signoff/pending) is empty.
+## Releases
+
+| Release | Commit | Run | Sign-off | What it is |
+|---|---|---|---|---|
+| 1.1 | defe70b | 14 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
+| 1.0 | 1504402 | 13, rebuilt in run 14 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+
+**Status: signed off, release 1.1.** Run 14 built commit defe70b from a clean clone with
+`make THREADS=8 signoff`. The 1.0 stages through `final` reused run 13's build folder, whose stage keys
+equal those of this commit (the 1.0 RTL, constraints and flow scripts are unchanged). The 1.0 hand-off
+views and the whole 1.1 ECO ran in a first make at commit fae9ccf, whose 1.1 sign-off failed for want
+of the patched copy, which no ECO stage asked for. A second make at defe70b, with the same stage keys,
+ran both sign-off configurations with `--record` and the own checks of both databases
+([runs/14-saturating-counter-eco.rst](runs/14-saturating-counter-eco.rst)). Both configurations gave
+SIGNOFF PASS, every own check passed on both databases, and `signoff run --release` passed for both.
+[signoff/pending](signoff/pending) is empty. Every figure below comes from run 14 unless a row names
+another run.
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
+| Target | Limit | 1.0 (run 13) | 1.1 (run 14) | Source |
+|---|---|---|---|---|
+| Insertion delay from the port, SS | 350 ps | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | clk_spec 309.8, clk_fit 276.2, pclk 156.1 ps | make targets |
+| Skew per domain, macro pins included, SS | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | the same | make targets |
+| Setup, every mode, SS | 0 ns | +5.3 ps (func and capture), shift +5.47 ns | +5.3 ps (func and capture), shift +5.47 ns | sign-off slack |
+| Hold, every mode, FF | 0 ns | +5.1 ps in func, shift and capture | +5.1 ps in func, shift and capture | sign-off slack |
+| Slew, capacitance | Liberty and 0.32 ns | pass | pass | sign-off electrical |
+| SLVT share | at most 28% | 6.7% | 6.7% | make targets |
+| Utilization | 52% at the floorplan | 57.2% routed | 57.2% routed | make targets |
+| Placed cells | estimate 50,000, corrected plan 126,000 at LANES 4 (specification, Planned size) | 134,527 standard cells | 134,617 standard cells | make targets |
+| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.64%, estimate | VSS 1.64% worst, estimate | sign-off ir |
+| Total power, full load, TT | none set | 205.60 mW, estimate | 205.61 mW, estimate | sign-off power |
+| Idle-to-full standard-cell power, TT | at most 15% | 1.5%, estimate | 1.5% (0.928 of 60.235 mW), estimate | make power_ratio |
+| Throughput | 4 bins per clk_spec cycle | 4.000 | 4.000 | bench test=workload |
+| Fit time at LANES 4 | 15,700 clk_fit cycles | 10,856 | 10,856 | bench test=workload |
+| Controller capture pulses, routed delays | exactly 2 per capture, no runt | pass at the 500 ps scan_en spacing | pass at the 500 ps scan_en spacing | make occ_timed |
+| Controller capture pulses, zero delay | exactly 2 per capture | pass | pass | make occ_capture |
+| Scan shift | every chain | 8 of 8 chains, 13,125 flops | 8 of 8 chains, 13,125 flops | make scan_shift |
+| Known outputs after reset | no X | none | none | make four_state |
+| Hand-off SDC read alone | no source outside, no error, nothing unconstrained | pass | pass | make check_handoff_sdc |
+| ECO: cells moved | 0 | | 0 | sign-off frozen |
+| ECO: cells added | at most 180 | | 90 | sign-off frozen |
+| ECO: cells removed | 0 | | 0 | sign-off frozen |
+| ECO: nets rerouted | at most 430 | | 233 | sign-off frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, run 14 |
+
+The 1.0 column of the own checks repeats run 13's figures, which run 14 measured again on the same
+database. Power and IR figures rest on the macros' typical-only views and the stated macro power, so
+they are estimates. The ECO limits are twice the plan's estimates (specification, "Engineering
+changes"). The frozen check compares cells with signal pins, so the 376 fill cells that the ECO took
+out beside the new cells, and the fill that it put in the gaps, are not in its figures.
+
+## Sign-off of run 14
+
+`make signoff` ran the sign-off command in full with `--record` on both configurations, one after the
+other, beside the project's own checks of both databases, and wrote both names' rows of
+[runs/signoff.csv](runs/signoff.csv).
+
+| Configuration | Verdict | Passed | Not applicable |
 |---|---|---|---|
-| Insertion delay from the port, SS | 350 ps | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | make targets, run 13 |
-| Skew per domain, macro pins included, SS | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | make targets, run 13 |
-| Setup, every mode, SS | 0 ns | +5.3 ps (func and capture), shift +5.47 ns | sign-off slack, run 13 |
-| Hold, every mode, FF | 0 ns | +5.1 ps in func, shift and capture | sign-off slack, run 13 |
-| Slew, capacitance | Liberty and 0.32 ns | pass | sign-off electrical, run 13 |
-| Hold buffers | none set | 4,263 (run 12: 4,264, run 08: 6,225) | flow, run 13 |
-| SLVT share | at most 28% | 6.7% | make targets, run 13 |
-| Utilization | 52% at the floorplan | 51.7% at the floorplan, 57.2% routed | make targets, run 13 |
-| Placed cells | estimate 50,000, corrected plan 126,000 at LANES 4 (specification, Planned size) | 134,527 standard cells routed | make targets, run 13 |
-| Static IR drop | 2% per rail | VDD 1.41%, VSS 1.64%, estimate | sign-off ir, run 13 |
-| Throughput | 4 bins per clk_spec cycle | 4.000 | bench test=workload, run 13 |
-| Fit time at LANES 4 | 15,700 clk_fit cycles | 10,856 | bench test=workload, run 13 |
-| Controller capture pulses, zero delay | exactly 2 per capture | pass, RTL and final netlist | make occ_capture, run 13 |
-| Controller capture pulses, routed delays | exactly 2 per capture, no runt | pass, 64 of 64 runs, 176 of 176 captures per corner and domain | make occ_timed, run 13 |
-| Scan shift | every chain | 8 of 8 chains shift, 13,125 flops | make scan_shift, run 13 |
-| Known outputs after reset (R7) | no X | none | make four_state, run 13 |
-| Idle-to-full standard-cell power, TT | at most 15% | 1.5% (0.927 of 60.234 mW), estimate | make power_ratio, run 13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | make signoff, run 13 |
+| `signoff/band_aligner.toml` (1.0) | SIGNOFF PASS | 28 | frozen, antenna, rebuilt, levels, faults, record |
+| `signoff/band_aligner_eco.toml` (1.1) | SIGNOFF PASS | 29 | antenna, rebuilt, levels, faults, record |
 
-Power and IR figures rest on the macros' typical-only views and the stated macro power, so they are
-estimates.
+`signoff run --release` then ran on the same build: 1.0 at defe70b, whose recorded rows run 14 left
+unchanged, gave SIGNOFF PASS with 29 checks passed (goals 4 of 4, record 22 of 22), and 1.1 at 7232ed1,
+which adds run 14's band_aligner_eco rows, gave SIGNOFF PASS with 30 checks passed (goals 8 of 8,
+record 22 of 22). Release 1.1 is commit defe70b with those recorded figures, tagged release-1.1 in this
+checkout.
 
-## Sign-off of run 13
-
-`make signoff` ran the sign-off command in full with `--record` on run 13's final database, beside the
-project's own checks, and wrote [runs/signoff.csv](runs/signoff.csv).
-
-| Check | Result |
-|---|---|
-| lock, design, size, structure, placement, bench, equiv, coverage, mutants, lvs, power, grid, parasitics, electrical, slack, corners, drc, crossings, gatesim, macros, rtl, clocks, exceptions, constrained, sdc, ir, routing | PASS |
-| frozen, antenna, rebuilt, levels, faults, record | N/A (nothing frozen, no antenna rules in the kit, no committed views, no hardened block, no listed fault; the record was written, not compared) |
-
-The verdict was SIGNOFF PASS. `signoff run signoff/band_aligner.toml --release` then ran at commit
-931d354, which adds run 13's runs/signoff.csv to 1504402, on the same build: SIGNOFF PASS with the
-release bars, 29 checks passed (goals 4 of 4, and record 22 of 22 compared against runs/signoff.csv),
-and frozen, antenna, rebuilt, levels and faults not applicable.
-
-What the command reports as left out, and so not checked here: the DRC deck ran on 85 of the die's
-425 windows, and 89,549 markers in 18 rules that stock blocks break too were not judged. LVS traced
-the metal and vias to the cells' pins, with no device extraction, since the kit has no LVS deck. The
-rtl and equiv checks compared the design with scan_en at 0 and left the scan outputs out, and 583 of
-42,497 compare points rest on 20,000 random cycles, not a proof. One mutant survives the sign-off bench
-(bit 30 of the saturated-beat counter, 29 of 30 caught), and the probe bench outside the sign-off
-bench fails on it (runs/long-bench.rst). Crossings inside the FIFO macro and the shift mode were not
-searched.
+What the command reports as left out, and so not checked here: the DRC deck ran on 85 of the die's 425
+windows, and markers in 18 rules that stock blocks break too were not judged. LVS traced the metal
+and vias to the cells' pins, with no device extraction, since the kit has no LVS deck. The rtl and equiv
+checks compared the design with scan_en at 0 and left the scan outputs out, and about 580 of 42,497
+compare points rest on 20,000 random cycles in rtl, not a proof. One mutant of 1.0 survives the sign-off
+bench (bit 30 of the saturated-beat sum), and the probe bench catches it; the 1.1 draw catches 30 of 30. Crossings
+inside the FIFO macro and the shift mode were not searched.
 
 ## What is closed and what is open
 
-Closed on run 13: every sign-off check, the clock trees (insertion and skew in every domain), setup
-and hold in every mode (the port budgets are resolved again on the routed database, and a threshold
-ECO after the routed ECO recovers the setup that its routing cost), the slew on scan_en, DRC,
-routing, LVS, static IR drop, the timed capture simulation, the power ratio, the record, the fixed
-outline and the corrected planned size, and CI's early sign-off run, which now reads the stitched
-database.
+Closed in run 14: every sign-off check of both releases, the ECO's own targets, the self-contained
+hand-off SDCs with their check, the scan_en spacing of the test protocol (500 ps, derived in the test
+integration guide, "Test enables"), the router markers (the 27 that the 1.0 ECO report counted are the
+power grid's missing-via warnings from the grid stage, and the 1.1 routing report counts only its own),
+the layout pictures, and the design review rows R1, R3, R4, R6 and R7, which now name the runs that
+cover them.
 
 Open, none of them a sign-off item:
 
-- The scan_en tree delays scan_en by up to 220.0 ps to the test muxes at SS in run 13, so the tester's
-  200 ps spacing between a scan_en edge and the next scan_clk edge keeps only about 6 ps of margin
-  there (doc/test_integration.rst, "Test enables"). The timed capture cases at 200 ps pass; the
-  protocol's spacing has not been widened.
-- Sign-off chooses the reference register of each port budget in a session of one corner, and in run
-  13 it chose a different register for scan_in in shift at SS, TT and FF. The flow resolves one
-  register for both corners (gen_lane[1].u_lane.u_products.power_b[24]_reg), so the two still time
-  that port against different clock pins. Hold passes by the flow's margin (scan_in[0] +7.7 ps at FF
-  in sign-off), not because the references agree.
-- The ECO's detailed routing stops once with DRT-1231 on a net that it did not touch, and
-  flow/eco_route.sh routes again with that net cleared. reports/eco_route.txt counts 27 router
-  markers after the ECO while its DRC report is empty and sign-off drc passes; they were not traced.
+- Before a `scan_clk` rise the protocol's settle rule asks for the `scan_en` tree's 0.82 ns at SS,
+  more than the 500 ps that the test muxes need. The timed capture check simulates the controllers
+  only, not the scan flops, so the settle rule rests on static timing.
+- Sign-off chooses the reference register of each port budget in a session of one corner, and the
+  flow resolves one for both corners, so shift hold on scan_in[0] passes by margin (+7.7 ps at FF in
+  run 13), not because the references agree.
+- The 1.0 grid stage leaves 27 grid vias unbuilt where macro straps barely overlap the core straps
+  (PDN-0110, four lane-2 macros and the FIFO). Both rails are connected, and static IR drop passes.
+- The 1.0 ECO's routing report (reports/eco_route.txt) still counts those 27 warnings as router
+  violations, because its script keys the 1.0 database; the 1.1 report counts only its own routing.
+- No check compares the threshold flavour of a fill cell with its neighbours. The 1.1 ECO puts back
+  only fill that no new cell touches and lets the fill stage fill the rest.
 
 ## Using it
 
@@ -111,33 +130,36 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the flow through scan stitching into `build/ci/`, `signoff run --early` on the stitched database, and the floorplan check on the placed database, which must also fail on a spoiled copy |
+| `make ci` | The test command: `signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the 1.1 bench on the patched copy, the flow through scan stitching into `build/ci/`, `signoff run --early` on the stitched database, and the floorplan check on the placed database, which must also fail on a spoiled copy |
 | `make flow` | Synthesis through detailed placement into `build/flow/`, with the timing summary and the layout picture |
 | `make back_end` | Scan stitching, clock trees, routing, the ECO, fill, the final views and the timing views |
-| `make handoff` | Collects GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/handoff/` |
-| `make signoff` | Everything above, then the sign-off command in full and the own checks |
-| `make targets`, `make power_ratio`, `make four_state`, `make occ_capture`, `make occ_timed`, `make scan_shift` | The own checks one at a time; each `_fails` target must fail on a spoiled input |
-| `make bench_long`, `make bench_probe` | The bench runs that are too long for the sign-off bench's time-out (runs/long-bench.rst) |
+| `make handoff` | Collects the 1.0 GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/handoff/` |
+| `make eco_handoff` | The 1.1 ECO on the 1.0 final database in `build/eco/`, and its hand-off views in `build/eco/handoff/` |
+| `make signoff` | Everything above, then the sign-off command in full on both releases and the own checks of both databases |
+| `make targets`, `make power_ratio`, `make four_state`, `make occ_capture`, `make occ_timed`, `make scan_shift`, `make check_handoff_sdc` | The own checks one at a time; each `_fails` target must fail on a spoiled input |
+| `make bench_long`, `make bench_probe`, `make eco_bench_probe` | The bench runs that are too long for the sign-off bench's time-out (runs/long-bench.rst), and the 1.1 probe runs across the counters' top |
+| `make eco_unit_cones` | Bank control synthesized alone, 1.0 and 1.1, with the cells of the counters' next-state cones |
 | `make clock_pictures` | Draws the two fast clock trees from the final database |
-| `make redo_<stage>` | Runs a stage and every later one again |
+| `make redo_<stage>`, `make redo_eco_<stage>` | Runs a stage and every later one again |
 | `make check_floorplan` | Holds the placed database to the floorplan targets |
 
-Each stage saves its checkpoint in `build/flow/results/` and is redone only when the content of its
-inputs changes. `.ci/run` installs what CI needs and calls `make ci`. A whole `make signoff` takes about
-three and a half hours on this machine at twelve threads: in run 13, global routing took 30 minutes,
-detailed routing 29 and the routed ECO 44, and the sign-off command with the own checks about 40
-minutes more.
+Each stage saves its checkpoint in `build/flow/results/` (1.1: `build/eco/results/`) and is redone only
+when the content of its inputs changes. `.ci/run` installs what CI needs and calls `make ci`. A whole
+`make signoff` from an empty build takes about three and a half hours at twelve threads for 1.0 (run
+13), and the 1.1 ECO with both sign-off runs and the own checks adds about two and a half hours at eight threads (run 14: 45 minutes of ECO stages, then the two
+sign-off runs one after the other beside the own checks).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as frozen at release 1.0 |
 | `macros/` | Behavioural models of the two register-file macros, with the pins of their Liberty and LEF |
 | `tb/` | Top-level testbench, the reference model, and the benches of the own checks in `tb/checks/` |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the cell maps of the wrappers |
+| `eco/` | The 1.1 change: RTL and testbench patches, the ECO scripts on the 1.0 database and their make rules |
 | `scripts/` | Floorplan check, layout picture and the own checks |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Specification, interface, design review |
+| `signoff/` | Sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
+| `doc/` | Specification, interface, integration guides, design review |
 | `runs/` | Table of runs and their records |
