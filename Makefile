@@ -6,7 +6,6 @@ SHELL := /bin/bash
 
 DESIGN := band_aligner
 LANES ?= 4
-THREADS ?= 8
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -51,7 +50,11 @@ export REPORTS_DIR := $(REPORTS)
 export RTL_FILES := $(SYNTH_FILES)
 export FLOW_HOME LANES KIT_LIB_DIR CLOCK_PERIOD_PS SDC_FILE
 
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# Detailed routing gives a different result at another thread count, so each release's stages run at
+# the count that made its recorded figures: 1.0 at twelve threads (runs 12 and 13), the 1.1 ECO at eight
+# (run 14, below the includes).
+FLOW_THREADS := 12
+OPENROAD = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # Run a stage with its log and run time, then replace the stage's old stamp.
 define run_stage
@@ -232,6 +235,10 @@ include eco/eco.mk
 include eco/bench.mk
 include scripts/handoff.mk
 
+# The 1.1 ECO's stages run at the thread count of run 14. The variable is private, so that a 1.0 stage that
+# an ECO stage asks for keeps its own count.
+$(ECO_STAMPS)/%: private FLOW_THREADS := 8
+
 # Clock insertion and skew, SLVT share and utilization on the final database
 .PHONY: targets
 targets:
@@ -244,36 +251,46 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 power_ratio:
 	python3 scripts/power_ratio.py $(SIGNOFF_CONFIG) $(BUILD)/checks/power_ratio
 
-# Sign-off of both releases: the flow from this checkout to the 1.0 hand-off views, the 1.1 ECO on the
-# 1.0 database to its own hand-off views, the sign-off command in full on each configuration, and the
-# project's own checks of the targets that the command does not measure, on each database. The two
-# sign-off runs go one after the other, since each writes its rows of runs/signoff.csv, and beside the
-# own checks. Every part runs, and the target fails if any part failed.
+# Sign-off of both releases. Each chain builds its database and hand-off views, runs the sign-off command in
+# full with --record beside the project's own checks of the targets that the command does not measure, and
+# fails if any part failed. The 1.0 sign-off runs while the 1.1 ECO is built. The two sign-off runs hold a
+# lock in turn, since each writes its rows of runs/signoff.csv.
 OWN_CHECKS := targets four_state occ_capture occ_timed scan_shift power_ratio check_handoff_sdc
 ECO_CHECK_VARS := BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SYNTH_NETLIST=$(ECO_RESULTS)/1_synth.v \
   RTL_DIR=$(ECO_SRC)/rtl OCC_RTL_DIR=$(ECO_SRC)/rtl SCAN_NETLIST=$(ECO_RESULTS)/final.v KIT_LIB_DIR=$(KIT_LIB_DIR) \
   HANDOFF_DIR=$(ECO_HANDOFF)
-signoff: handoff eco_handoff eco_synth
-	@mkdir -p $(BUILD)/checks $(ECO_BUILD)/checks
-	@ln -sfn ../flow/kit $(ECO_BUILD)/kit
-	@failed=""; \
-	( signoff run signoff/$(DESIGN).toml --record > $(BUILD)/checks/signoff.log 2>&1; echo $$? > $(BUILD)/checks/signoff.status; \
-	  signoff run signoff/$(DESIGN)_eco.toml --record > $(ECO_BUILD)/checks/signoff.log 2>&1; \
-	  echo $$? > $(ECO_BUILD)/checks/signoff.status ) & \
-	for check in $(OWN_CHECKS); do \
-	  echo "== 1.0: $$check"; \
-	  $(MAKE) --no-print-directory SCAN_NETLIST=$(RESULTS)/final.v $$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(OWN_CHECKS) eco_bench_probe; do \
-	  echo "== 1.1: $$check"; \
-	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed eco:$$check"; \
+SIGNOFF_LOCK := build/signoff.lock
+
+# Run one release's sign-off: configuration, check folder, own checks, then the make variables of its checks.
+define release_signoff
+	@mkdir -p $(2)
+	@start=$$(date +%s); failed=""; \
+	( flock $(SIGNOFF_LOCK) signoff run $(1) --record > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status ) & \
+	for check in $(3); do \
+	  echo "== $(5): $$check"; \
+	  $(MAKE) --no-print-directory $(4) $$check || failed="$$failed $$check"; \
 	done; \
 	wait; \
-	cat $(BUILD)/checks/signoff.log $(ECO_BUILD)/checks/signoff.log; \
-	[ "$$(cat $(BUILD)/checks/signoff.status)" = 0 ] || failed="$$failed signoff"; \
-	[ "$$(cat $(ECO_BUILD)/checks/signoff.status)" = 0 ] || failed="$$failed eco:signoff"; \
-	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and own checks passed for 1.0 and 1.1"
+	cat $(2)/signoff.log; \
+	[ "$$(cat $(2)/signoff.status)" = 0 ] || failed="$$failed signoff"; \
+	echo "$(5) sign-off took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "$(5) failed:$$failed"; exit 1; fi; \
+	echo "$(5): sign-off and own checks passed"
+endef
+
+.PHONY: signoff_1_0 signoff_1_1
+signoff_1_0: handoff
+	$(call release_signoff,signoff/$(DESIGN).toml,$(BUILD)/checks,$(OWN_CHECKS),SCAN_NETLIST=$(RESULTS)/final.v,1.0)
+
+signoff_1_1: eco_handoff
+	@ln -sfn ../flow/kit $(ECO_BUILD)/kit
+	$(call release_signoff,signoff/$(DESIGN)_eco.toml,$(ECO_BUILD)/checks,$(OWN_CHECKS) eco_bench_probe,$(ECO_CHECK_VARS),1.1)
+
+# Both chains side by side; -k lets one finish when the other fails.
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j2 signoff_1_0 signoff_1_1; status=$$?; \
+	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Hold a placed database to the floorplan and scan targets.
 CHECK_DB ?= $(RESULTS)/3_3_detail_place.odb
@@ -312,3 +329,9 @@ clock_pictures:
 	@test -f $(RESULTS)/final.odb || { echo "No final database at $(RESULTS)/final.odb"; exit 1; }
 	CHECKPOINT=final.odb $(OPENROAD) scripts/clock_tree_edges.tcl
 	klayout -zz -r scripts/clock_tree_picture.py
+
+# Content keys of every stage of both releases, to show that a change leaves their stages as they are
+.PHONY: stage_keys
+stage_keys:
+	@$(foreach stage,$(STAGES) $(BACK_END_STAGES) handoff,echo "1.0 $(stage) $(KEY_$(stage))";)
+	@$(foreach stage,$(ECO_MANIFEST_STAGES),echo "1.1 $(stage) $(KEY_eco_$(stage))";)
