@@ -7,6 +7,8 @@ SHELL := /bin/bash
 DESIGN := band_aligner
 LANES ?= 4
 BUILD ?= build/flow
+FLOW_DIR ?= flow
+SCRIPTS_DIR ?= scripts
 FLOW_HOME ?= /opt/orfs/flow
 
 RESULTS := $(BUILD)/results
@@ -16,29 +18,30 @@ STAMPS := $(BUILD)/stamps
 KIT_LIB_DIR := $(BUILD)/kit
 
 # sources
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 WRAPPERS := rtl/clock_gate.sv rtl/clock_mux.sv rtl/sync_bit.sv rtl/reset_sync.sv
-CELL_FILES := $(sort $(wildcard flow/cells/*.v))
-SYNTH_FILES := $(filter-out $(WRAPPERS),$(RTL_FILES)) $(CELL_FILES)
+CELL_FILES := $(sort $(wildcard $(FLOW_DIR)/cells/*.v))
+SYNTH_FILES := $(filter-out $(addprefix %/,$(notdir $(WRAPPERS))),$(RTL_FILES)) $(CELL_FILES)
 SDC_FILE := constraints/$(DESIGN)_func.sdc
-CLOCK_PERIOD_PS := $(shell jq '.clocks[] | select(.port == "clk_spec") | .period_ns * 1000 | round' design.json)
-COMMON := flow/libraries.tcl flow/settings.tcl flow/open.tcl
+CLOCK_PERIOD_PS := $(shell jq '.clocks[] | select(.port == "clk_spec") | .period_ns * 1000 | round' $(DESIGN_JSON))
+COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/open.tcl
 
 # Each stage is keyed by a hash of its inputs and of the key before it, so a stage reruns only when
 # the content of something that it reads has changed, whatever the file dates say.
 key = $(shell { cat $(1); echo "$(2)"; } | sha1sum | cut -c1-16)
-KEY_kit := $(call key,flow/libraries.tcl flow/icg_arc.awk,kit)
-KEY_synth := $(call key,$(SYNTH_FILES) flow/synth.tcl flow/abc.script flow/libraries.tcl,$(LANES) $(CLOCK_PERIOD_PS))
-KEY_floorplan := $(call key,flow/floorplan.tcl $(COMMON),$(KEY_synth))
-KEY_macro_place := $(call key,flow/macro_place.tcl $(COMMON),$(KEY_floorplan))
-KEY_pin_place := $(call key,flow/pin_place.tcl $(COMMON),$(KEY_macro_place))
-KEY_tapcell := $(call key,flow/tapcell.tcl $(COMMON),$(KEY_pin_place))
-KEY_pdn := $(call key,flow/pdn.tcl $(COMMON),$(KEY_tapcell))
-KEY_scan := $(call key,flow/scan_replace.tcl $(COMMON),$(KEY_pdn))
-KEY_global_place := $(call key,flow/global_place.tcl $(SDC_FILE) $(COMMON),$(KEY_scan))
-KEY_repair := $(call key,flow/repair.tcl $(SDC_FILE) $(COMMON),$(KEY_global_place))
-KEY_detail_place := $(call key,flow/detail_place.tcl $(COMMON),$(KEY_repair))
-KEY_report := $(call key,flow/report_place.tcl $(SDC_FILE) $(COMMON),$(KEY_detail_place))
+KEY_kit := $(call key,$(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/icg_arc.awk,kit)
+KEY_synth := $(call key,$(SYNTH_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/libraries.tcl,$(LANES) $(CLOCK_PERIOD_PS))
+KEY_floorplan := $(call key,$(FLOW_DIR)/floorplan.tcl $(COMMON),$(KEY_synth))
+KEY_macro_place := $(call key,$(FLOW_DIR)/macro_place.tcl $(COMMON),$(KEY_floorplan))
+KEY_pin_place := $(call key,$(FLOW_DIR)/pin_place.tcl $(COMMON),$(KEY_macro_place))
+KEY_tapcell := $(call key,$(FLOW_DIR)/tapcell.tcl $(COMMON),$(KEY_pin_place))
+KEY_pdn := $(call key,$(FLOW_DIR)/pdn.tcl $(COMMON),$(KEY_tapcell))
+KEY_scan := $(call key,$(FLOW_DIR)/scan_replace.tcl $(COMMON),$(KEY_pdn))
+KEY_global_place := $(call key,$(FLOW_DIR)/global_place.tcl $(SDC_FILE) $(COMMON),$(KEY_scan))
+KEY_repair := $(call key,$(FLOW_DIR)/repair.tcl $(SDC_FILE) $(COMMON),$(KEY_global_place))
+KEY_detail_place := $(call key,$(FLOW_DIR)/detail_place.tcl $(COMMON),$(KEY_repair))
+KEY_report := $(call key,$(FLOW_DIR)/report_place.tcl $(SDC_FILE) $(COMMON),$(KEY_detail_place))
 KEY_picture := $(call key,scripts/layout_picture.py,$(KEY_detail_place))
 
 STAGES := kit synth floorplan macro_place pin_place tapcell pdn scan global_place repair detail_place report picture
@@ -88,65 +91,65 @@ $(call stamp,kit):
 	  name=$$(basename $$file .gz); \
 	  if [[ $$file == *.gz ]]; then zcat $$file > $(KIT_LIB_DIR)/$$name; else cp $$file $(KIT_LIB_DIR)/$$name; fi; \
 	  if [[ $$name == *_SEQ_* ]]; then \
-	    awk -f flow/icg_arc.awk $(KIT_LIB_DIR)/$$name > $(KIT_LIB_DIR)/$$name.tmp || exit 1; mv $(KIT_LIB_DIR)/$$name.tmp $(KIT_LIB_DIR)/$$name; \
+	    awk -f $(FLOW_DIR)/icg_arc.awk $(KIT_LIB_DIR)/$$name > $(KIT_LIB_DIR)/$$name.tmp || exit 1; mv $(KIT_LIB_DIR)/$$name.tmp $(KIT_LIB_DIR)/$$name; \
 	  fi; \
 	done
 	@rm -f $(STAMPS)/kit.*
 	@touch $@
 
 $(call stamp,synth): | $(call stamp,kit)
-	$(call run_stage,synth,yosys -c flow/synth.tcl)
+	$(call run_stage,synth,yosys -c $(FLOW_DIR)/synth.tcl)
 
 $(call stamp,floorplan): | $(call stamp,synth)
-	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 
 $(call stamp,macro_place): | $(call stamp,floorplan)
-	$(call run_stage,macro_place,$(OPENROAD) flow/macro_place.tcl)
+	$(call run_stage,macro_place,$(OPENROAD) $(FLOW_DIR)/macro_place.tcl)
 
 $(call stamp,pin_place): | $(call stamp,macro_place)
-	$(call run_stage,pin_place,$(OPENROAD) flow/pin_place.tcl)
+	$(call run_stage,pin_place,$(OPENROAD) $(FLOW_DIR)/pin_place.tcl)
 
 $(call stamp,tapcell): | $(call stamp,pin_place)
-	$(call run_stage,tapcell,$(OPENROAD) flow/tapcell.tcl)
+	$(call run_stage,tapcell,$(OPENROAD) $(FLOW_DIR)/tapcell.tcl)
 
 $(call stamp,pdn): | $(call stamp,tapcell)
-	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
 $(call stamp,scan): | $(call stamp,pdn)
-	$(call run_stage,scan,$(OPENROAD) flow/scan_replace.tcl)
+	$(call run_stage,scan,$(OPENROAD) $(FLOW_DIR)/scan_replace.tcl)
 
 # A constraint that matches nothing is only a warning in the timer, so the log is searched for it.
 $(call stamp,global_place): | $(call stamp,scan)
-	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,global_place,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 	@! grep -E "WARNING STA-[0-9]+\] [a-z_ ]+ '[^']*' not found" $(LOGS)/global_place.log \
 	  || { echo "The SDC names objects that the netlist lacks"; rm -f $(STAMPS)/global_place.*; exit 1; }
 
 $(call stamp,repair): | $(call stamp,global_place)
-	$(call run_stage,repair,$(OPENROAD) flow/repair.tcl)
+	$(call run_stage,repair,$(OPENROAD) $(FLOW_DIR)/repair.tcl)
 
 $(call stamp,detail_place): | $(call stamp,repair)
-	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+	$(call run_stage,detail_place,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
 $(call stamp,report): | $(call stamp,detail_place)
-	$(call run_stage,report,$(OPENROAD) flow/report_place.tcl)
+	$(call run_stage,report,$(OPENROAD) $(FLOW_DIR)/report_place.tcl)
 	@cat $(LOGS)/*.seconds > $(REPORTS)/stage_seconds.txt
 
 $(call stamp,picture): | $(call stamp,detail_place)
-	$(call run_stage,picture,klayout -zz -r scripts/layout_picture.py)
+	$(call run_stage,picture,klayout -zz -r $(SCRIPTS_DIR)/layout_picture.py)
 
 # Back end, from scan stitching to the final views
-KEY_scan_stitch := $(call key,flow/scan_stitch.tcl $(SDC_FILE) $(COMMON),$(KEY_detail_place))
-KEY_cts := $(call key,flow/cts.tcl $(COMMON),$(KEY_scan_stitch))
+KEY_scan_stitch := $(call key,$(FLOW_DIR)/scan_stitch.tcl $(SDC_FILE) $(COMMON),$(KEY_detail_place))
+KEY_cts := $(call key,$(FLOW_DIR)/cts.tcl $(COMMON),$(KEY_scan_stitch))
 MODE_SDC := $(foreach mode,func shift capture,constraints/$(DESIGN)_$(mode).sdc)
-MODE_FILES := flow/resolve_sdc.tcl flow/modes.tcl flow/clock_stage_report.tcl flow/clock_report.tcl $(MODE_SDC)
-KEY_scan_reorder := $(call key,flow/scan_reorder.tcl $(SDC_FILE) $(COMMON),$(KEY_cts))
-KEY_cts_repair := $(call key,flow/cts_repair.tcl $(MODE_FILES) $(COMMON),$(KEY_scan_reorder))
-KEY_global_route := $(call key,flow/global_route.tcl $(MODE_FILES) $(COMMON),$(KEY_cts_repair))
-KEY_detail_route := $(call key,flow/detail_route.tcl $(COMMON),$(KEY_global_route))
-KEY_eco := $(call key,flow/eco_extract.tcl flow/eco_resolve.tcl flow/eco.tcl flow/eco_route.sh flow/eco_detail_route.tcl flow/eco_vt.tcl flow/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_detail_route))
-KEY_fill := $(call key,flow/fill.tcl $(COMMON),$(KEY_eco))
-KEY_final := $(call key,flow/final.tcl flow/clock_report.tcl flow/stream_gds.py $(SDC_FILE) $(COMMON),$(KEY_fill))
-KEY_views := $(call key,flow/timing_model.tcl $(SDC_FILE) $(COMMON),$(KEY_final))
+MODE_FILES := $(FLOW_DIR)/resolve_sdc.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/clock_stage_report.tcl $(FLOW_DIR)/clock_report.tcl $(MODE_SDC)
+KEY_scan_reorder := $(call key,$(FLOW_DIR)/scan_reorder.tcl $(SDC_FILE) $(COMMON),$(KEY_cts))
+KEY_cts_repair := $(call key,$(FLOW_DIR)/cts_repair.tcl $(MODE_FILES) $(COMMON),$(KEY_scan_reorder))
+KEY_global_route := $(call key,$(FLOW_DIR)/global_route.tcl $(MODE_FILES) $(COMMON),$(KEY_cts_repair))
+KEY_detail_route := $(call key,$(FLOW_DIR)/detail_route.tcl $(COMMON),$(KEY_global_route))
+KEY_eco := $(call key,$(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_resolve.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.sh $(FLOW_DIR)/eco_detail_route.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_report.tcl $(MODE_FILES) $(COMMON),$(KEY_detail_route))
+KEY_fill := $(call key,$(FLOW_DIR)/fill.tcl $(COMMON),$(KEY_eco))
+KEY_final := $(call key,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/stream_gds.py $(SDC_FILE) $(COMMON),$(KEY_fill))
+KEY_views := $(call key,$(FLOW_DIR)/timing_model.tcl $(SDC_FILE) $(COMMON),$(KEY_final))
 
 BACK_END_STAGES := scan_stitch cts scan_reorder cts_repair global_route detail_route eco fill final views
 
@@ -160,58 +163,58 @@ $(addprefix redo_,$(BACK_END_STAGES)):
 	rm -f $(STAMPS)/$(patsubst redo_%,%,$@).*
 
 $(call stamp,scan_stitch): | $(call stamp,detail_place)
-	$(call run_stage,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call run_stage,scan_stitch,$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
 
 $(call stamp,cts): | $(call stamp,scan_stitch)
-	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 # Resolve each mode's port budgets on the tree in a session of its own, repair every mode at once, then
 # report the trees.
-resolve_modes = for mode in func shift capture; do MODE=$$mode CHECKPOINT=$(1) $(OPENROAD) flow/resolve_sdc.tcl || exit 1; done
+resolve_modes = for mode in func shift capture; do MODE=$$mode CHECKPOINT=$(1) $(OPENROAD) $(FLOW_DIR)/resolve_sdc.tcl || exit 1; done
 
 # Order each chain by clock leaf on the built tree, so that few scan links need hold buffers.
 $(call stamp,scan_reorder): | $(call stamp,cts)
-	$(call run_stage,scan_reorder,$(OPENROAD) flow/scan_reorder.tcl)
+	$(call run_stage,scan_reorder,$(OPENROAD) $(FLOW_DIR)/scan_reorder.tcl)
 
 $(call stamp,cts_repair): | $(call stamp,scan_reorder)
-	$(call run_stage,cts_repair,{ $(call resolve_modes,4_1_scan_reorder.odb) && $(OPENROAD) flow/cts_repair.tcl \
-	  && CHECKPOINT=4_2_cts_repair.odb STAGE=cts $(OPENROAD) flow/clock_stage_report.tcl; })
+	$(call run_stage,cts_repair,{ $(call resolve_modes,4_1_scan_reorder.odb) && $(OPENROAD) $(FLOW_DIR)/cts_repair.tcl \
+	  && CHECKPOINT=4_2_cts_repair.odb STAGE=cts $(OPENROAD) $(FLOW_DIR)/clock_stage_report.tcl; })
 
 $(call stamp,global_route): | $(call stamp,cts_repair)
-	$(call run_stage,global_route,{ $(OPENROAD) flow/global_route.tcl && CHECKPOINT=5_1_global_route.odb \
-	  STAGE=global_route $(OPENROAD) flow/clock_stage_report.tcl; })
+	$(call run_stage,global_route,{ $(OPENROAD) $(FLOW_DIR)/global_route.tcl && CHECKPOINT=5_1_global_route.odb \
+	  STAGE=global_route $(OPENROAD) $(FLOW_DIR)/clock_stage_report.tcl; })
 
 $(call stamp,detail_route): | $(call stamp,global_route)
-	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,detail_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
 # Routed ECO: extract and resolve the port budgets on the routed database, repair every mode and
 # route the changed nets globally, route them in detail, extract and resolve again, swap threshold
 # flavours on the paths still under the margins, and report every mode, each in a session of its own.
-resolve_routed = for mode in func shift capture; do MODE=$$mode CHECKPOINT=$(1) SPEF=$(2) $(OPENROAD) flow/eco_resolve.tcl || exit 1; done
+resolve_routed = for mode in func shift capture; do MODE=$$mode CHECKPOINT=$(1) SPEF=$(2) $(OPENROAD) $(FLOW_DIR)/eco_resolve.tcl || exit 1; done
 $(call stamp,eco): | $(call stamp,detail_route)
-	$(call run_stage,eco,{ CHECKPOINT=5_2_detail_route.odb SPEF=eco_input.spef $(OPENROAD) flow/eco_extract.tcl \
+	$(call run_stage,eco,{ CHECKPOINT=5_2_detail_route.odb SPEF=eco_input.spef $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl \
 	  && $(call resolve_routed,5_2_detail_route.odb,eco_input.spef) \
-	  && $(OPENROAD) flow/eco.tcl && LOGS_DIR=$(LOGS) flow/eco_route.sh "$(OPENROAD)" \
-	  && CHECKPOINT=5_3_eco.odb SPEF=eco_output.spef $(OPENROAD) flow/eco_extract.tcl \
+	  && $(OPENROAD) $(FLOW_DIR)/eco.tcl && LOGS_DIR=$(LOGS) $(FLOW_DIR)/eco_route.sh "$(OPENROAD)" \
+	  && CHECKPOINT=5_3_eco.odb SPEF=eco_output.spef $(OPENROAD) $(FLOW_DIR)/eco_extract.tcl \
 	  && $(call resolve_routed,5_3_eco.odb,eco_output.spef) \
-	  && $(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_report.tcl; })
+	  && $(OPENROAD) $(FLOW_DIR)/eco_vt.tcl && $(OPENROAD) $(FLOW_DIR)/eco_report.tcl; })
 
 $(call stamp,fill): | $(call stamp,eco)
-	$(call run_stage,fill,$(OPENROAD) flow/fill.tcl)
+	$(call run_stage,fill,$(OPENROAD) $(FLOW_DIR)/fill.tcl)
 
 $(call stamp,final): | $(call stamp,fill)
-	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 	@cat $(LOGS)/*.seconds > $(REPORTS)/stage_seconds.txt
 
 # Timing views for integration, one session for each corner
 $(call stamp,views): | $(call stamp,final)
-	$(call run_stage,views,for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; done)
+	$(call run_stage,views,for corner in ss tt ff; do VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/timing_model.tcl || exit 1; done)
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF by corner, the netlist with and without the
 # physical-only cells, and the SDC of every mode, with a manifest of their sources and stage keys
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SDC := $(foreach mode,func shift capture,constraints/$(DESIGN)_$(mode).sdc)
-KEY_handoff := $(call key,flow/handoff.tcl flow/handoff_sdc.tcl $(HANDOFF_SDC) $(COMMON),$(KEY_views))
+KEY_handoff := $(call key,$(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl $(HANDOFF_SDC) $(COMMON),$(KEY_views))
 
 .PHONY: redo_handoff
 redo_handoff:
@@ -219,8 +222,8 @@ redo_handoff:
 
 # Measure each mode's mean clock arrivals at both corners, one session each, then write the views.
 handoff_views = for mode in func shift capture; do for corner in ss ff; do \
-	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl || exit 1; done; done \
-	  && HANDOFF_DIR=$(1) $(OPENROAD) flow/handoff.tcl
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/handoff_sdc.tcl || exit 1; done; done \
+	  && HANDOFF_DIR=$(1) $(OPENROAD) $(FLOW_DIR)/handoff.tcl
 
 $(call stamp,handoff): | $(call stamp,views)
 	$(call run_stage,handoff,$(call handoff_views,$(HANDOFF)))
@@ -233,6 +236,7 @@ handoff: $(call stamp,handoff)
 include scripts/checks.mk
 include eco/eco.mk
 include eco/bench.mk
+include l5/l5.mk
 include scripts/handoff.mk
 
 # The 1.1 ECO's stages run at the thread count of run 14. The variable is private, so that a 1.0 stage that
@@ -296,13 +300,13 @@ signoff:
 CHECK_DB ?= $(RESULTS)/3_3_detail_place.odb
 check_floorplan:
 	@test -f $(CHECK_DB) || { echo "No database at $(CHECK_DB)"; exit 1; }
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl
 
 # Spoil a copy of the database and expect the check to fail on it.
 check_floorplan_fails:
 	@test -f $(CHECK_DB) || { echo "No database at $(CHECK_DB)"; exit 1; }
 	CHECK_DB=$(CHECK_DB) SPOILED_DB=$(RESULTS)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
-	@if CHECK_DB=$(RESULTS)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	@if CHECK_DB=$(RESULTS)/spoiled.odb $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan failed on the spoiled floorplan, as it must"; \

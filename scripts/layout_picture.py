@@ -13,6 +13,7 @@ units = [
     ("lane 1", "#2f6fbf", r"gen_lane\[1\]\."),
     ("lane 2", "#6fa8dc", r"gen_lane\[2\]\."),
     ("lane 3", "#a9c9ec", r"gen_lane\[3\]\."),
+    ("lane 4", "#d4e4f7", r"gen_lane\[4\]\."),
     ("bank control", "#e6550d", r"u_bank_control\."),
     ("converter", "#31a354", r"u_converter\."),
     ("fit FIFO", "#8c510a", r"u_fit_fifo\."),
@@ -127,9 +128,12 @@ for name, master, x, y, orientation in components:
             stem = re.sub(r"\d+", "N", name.split(".")[0])
             rest_names[stem] = rest_names.get(stem, 0) + 1
 
+# Leave a lane that the design lacks out of the report and the legend.
+shown = [unit for unit in units if boxes[unit[0]] or not unit[0].startswith("lane")]
+
 # report the counts the legend shows
 print("Cells by unit:")
-for label, _, _ in units + [rest]:
+for label, _, _ in shown + [rest]:
     print("  %-28s %7d" % (label, len(boxes[label])))
 print("  %-28s %7d" % ("taps", len(boxes["taps"])))
 print("  %-28s %7d" % ("macros", len(boxes["macros"])))
@@ -233,7 +237,7 @@ for (side, group, unit), span in sorted(spans.items(), key=lambda item: (item[1]
 legend_x = die.right + 12
 legend_y = die.top - 4
 unit_layers["macros"] = macro_layer
-for label in [unit[0] for unit in units + [rest]] + ["taps", "macros"]:
+for label in [unit[0] for unit in shown + [rest]] + ["taps", "macros"]:
     top.shapes(unit_layers[label]).insert(pya.DBox(legend_x, legend_y, legend_x + 4, legend_y + 3.2))
     top.shapes(label_layer).insert(text("%s (%d)" % (label, len(boxes[label])), legend_x + 6, legend_y, 3.2))
     legend_y -= 6
