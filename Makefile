@@ -312,17 +312,23 @@ check_floorplan_fails:
 	  echo "check_floorplan failed on the spoiled floorplan, as it must"; \
 	fi
 
-# Continuous integration: the bench, its mutants and coverage, the 1.1 bench on the patched copy, the flow through
-# scan stitching, the early sign-off run on the stitched database, whose chains give the scan ports' bounds their
-# paths, and the floorplan check.
+# Continuous integration: the bench, its mutants and coverage, the 1.1 bench on the patched copy, the
+# derivative's bench with its mutants and coverage, the flow of 1.0 and of the derivative through scan
+# stitching, the early sign-off run on each stitched database, whose chains give the scan ports' bounds
+# their paths, and the floorplan check of each.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS)
 	$(MAKE) eco_source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+	$(MAKE) l5_source
+	signoff run signoff/$(DESIGN)_l5.toml --only $(SIGNOFF_CHECKS)
 	$(MAKE) BUILD=build/ci scan_stitch
 	signoff run signoff/$(DESIGN).toml --early build/ci/results/3_4_scan_stitch.odb
 	$(MAKE) BUILD=build/ci CHECK_DB=build/ci/results/3_1_global_place.odb check_floorplan check_floorplan_fails
+	$(MAKE) l5_scan_stitch
+	signoff run signoff/$(DESIGN)_l5.toml --early build/l5/results/3_4_scan_stitch.odb
+	$(MAKE) CHECK_DB=build/l5/results/3_1_global_place.odb l5_check_floorplan l5_check_floorplan_fails
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -581,3 +581,36 @@ stitches eight chains between ``scan_in`` and ``scan_out``, each inside one cloc
 ``scan_en`` changes, keep ``scan_en`` low for at least 8 periods of the slower PLL clock in each capture,
 and keep it high for at least 3 PLL periods between two captures. The capture pulses are described in the
 specification (section "Clock controllers").
+
+Five-lane derivative
+--------------------
+
+The five-lane derivative is built with ``LANES`` = 5. Everything in this description holds for it with
+the values in the table, which lists what differs from a four-lane build. The lane word, the lane rules,
+the trim bus, the APB port and every register offset stay as they are.
+
+.. table:: Values that LANES sets
+
+   ================================================  =======================  =======================
+   Item                                              LANES 4                  LANES 5
+   ================================================  =======================  =======================
+   ``bin_tvalid``, ``bin_tdata``, ``bin_tuser``      4, 192 and 32 bits       5, 240 and 40 bits
+   Global bins of a frame                            0 to 511                 0 to 639
+   Bins per overlap ``M``                            64                       80
+   Overlap of global bin ``g``                       ``g div 64``             ``g div 80``
+   ID                                                0x42414C14               0x42414C15
+   LANE_FLAGS, open and last period                  ``[3:0]``, ``[11:8]``    ``[4:0]``, ``[12:8]``
+   Most added per clk_spec cycle to LANE_ERRORS      8 and 4                  10 and 5
+   and SATURATIONS
+   SOLVER_STATE ``[14:8]`` in the final pass         64                       80
+   FIT_TIME with no word missing                     10,856                   13,544
+   Delay per bin from DELAY_FIT, gain slope per bin  DELAY_FIT·2^-6,          DELAY_FIT·2^-7,
+   from GAIN_SLOPE_FIT                               GAIN_SLOPE_FIT·2^-6      GAIN_SLOPE_FIT·2^-7
+   Coherence gate, ``coherence_sum[o]`` above        ``coherence_min``·64     ``coherence_min``·80
+   Words per period in the fit FIFO                  513                      641
+   Bin pins on the west edge                         228                      285
+   ================================================  =======================  =======================
+
+The misaligned check compares each of lanes 1 to 4 with lane 0. Lane ``L`` still carries global bins
+``128L`` to ``128L+127``, so a lane can carry bins of two overlaps (lane 0 carries overlap 0 and bins 0 to
+47 of overlap 1), and the bands of signals ``a`` and ``b`` follow from overlap ``g div 80``.

@@ -426,6 +426,278 @@ its figures.
                            reroutes around them
    ==============  ======  ==============================================================
 
+Five-lane derivative
+--------------------
+
+The five-lane derivative, planned as release 2.0, is the 1.1 function built at ``LANES`` 5. A frame is
+640 bins in 128 cycles, each overlap has ``M`` = 80 bins, and the block holds 21 macros at full size:
+four 128x64 accumulator macros in each lane, as in 1.0, and the FIFO macro. Every clock, mode, port
+group, register and limit of this specification holds, with the port widths that ``LANES`` sets. The
+derivative is a new layout on its own outline, not an ECO. Its RTL is the 1.1 RTL with
+``LANES_DEFAULT`` set to 5 (``l5/lanes.patch`` after the 1.1 patches, in ``build/l5/src`` after ``make
+l5_source``), and ``make l5_<stage>`` runs the flow scripts on it with the outline below. Its sign-off
+limits are those of 1.0 with a ceiling of 290,000 cells, twice an estimate of 144,000, and an outline
+goal of 1.4 to 1.6 in height over width.
+
+Ports and pins
+~~~~~~~~~~~~~~
+
+.. table:: Ports sized by LANES
+
+   ==========  ========  =======  =======
+   Port        Width     LANES 4  LANES 5
+   ==========  ========  =======  =======
+   bin_tvalid  LANES     4        5
+   bin_tdata   48·LANES  192      240
+   bin_tuser   8·LANES   32       40
+   ==========  ========  =======  =======
+
+These widths come from the top's port list, and every other port keeps its width, so the block has 783
+port bits instead of 726. Each lane has 57 pins (``bin_tvalid``, ``bin_tuser`` and ``bin_tdata``) in its
+own strip of the west edge. With ``H`` the core height, a strip is ``S = H/LANES`` high, and the pin
+placement spreads the lane's pins over the strip less 2 um at each end, so their pitch is ``(S − 4 um)/57``
+on M4 tracks. The trim pins spread over ``H − 2 um``.
+
+.. table:: Pins by edge
+
+   ======  ==========================  ================  ===============================================
+   Edge    Pins                        LANES 4           LANES 5
+   ======  ==========================  ================  ===============================================
+   West    57 per lane                 228 at 0.97 um    285 at ``(H/5 − 4 um)/57``, 0.83 um at H = 255.42
+   East    ``trim_data``, strobe       385 at 0.61 um    385 at ``(H − 2 um)/385``, 0.66 um at H = 255.42
+   South   APB, clocks, resets, test   113               113
+   North   none
+   ======  ==========================  ================  ===============================================
+
+A lane strip is 51.08 um high instead of 59.27 um, so the lane pins are about 17 M4 tracks apart instead
+of 20. The south pins keep their order. The clock pins sit 4 um east of the lane block, whose east edge
+follows from the lane channels. Sized from the synthesized lane 0 at 60% density in a 51.08 um strip,
+the channels are about 64 um wide in all. That puts the clock pins near x = 115 um and leaves the APB
+pins a pitch of about 0.59 um (0.55 um in 1.0).
+
+Widths that depend on LANES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every width below is either computed from ``LANES`` or sized for more than five lanes, so none overflows
+at LANES 5 and no constant assumes four lanes. The limit column gives the largest value that the field
+holds.
+
+.. table:: Counters, indices and sums at LANES 5
+
+   ===============================  ==================================  ========  ==========  ==========
+   Quantity                         RTL (unit, signal)                  LANES 4   LANES 5     Limit
+   ===============================  ==================================  ========  ==========  ==========
+   Global bin ``g``                 converter, ``issue_global[9:0]``    511       639         1,023
+   Words per period, ``8·M + 1``    converter, ``issue_count[9:0]``     513       641         1,023
+   Bin within overlap ``j``         converter ``issue_bin[6:0]``,       64        80          127
+                                    solver ``bin[6:0]`` (``M`` in the
+                                    final pass)
+   Lane of a word                   converter, ``fetch_lane[2:0]``      3         4           7
+   Regressor shift ``s``            solver, ``SLOPE_SHIFT``             6         7           none
+   Regressor ``f`` at bin ``M−1``   solver, ``regressor``               63/64     79/128      exact to
+                                                                                              127/128
+   Weight sum of an overlap         solver, ``weight_sum_ring[19:0]``   131,072   163,840     1,048,575
+   Unwrapped phase, magnitude       solver, ``unwrapped_ring[23:0]``    2^21      2,621,440   2^22
+   Coherence threshold              trim unit,                          262,080   327,600     1,048,575
+                                    ``coherence_threshold[19:0]``
+   Error events per cycle           bank control, ``error_increment``   8         10          15
+   Saturated beats per cycle        bank control,                       4         5           15
+                                    ``saturation_increment``
+   Lane flags                       bank control, LANE_FLAGS            [3:0],    [4:0],      8 lanes
+                                                                        [11:8]    [12:8]
+   Lanes field of ID                register file, ``ID[3:0]``          4         5           15
+   Fit time                         solver, ``fit_count[23:0]``         10,856    13,544      16,777,215
+   ===============================  ==================================  ========  ==========  ==========
+
+The sums are bounds: the weight sum is at most ``M·2048``, the unwrapped phase moves at most 2^15 per
+bin, and the threshold is at most ``4095·M``. The frame checks keep one 8-bit beat counter per lane, and
+the accumulators, the lane pipeline and the FIFO do not depend on ``LANES``. The one change that you see
+in the results is the regressor scale. ``s`` is the smallest shift with ``M ≤ 2^s``, so at LANES 5 the
+delay per bin is DELAY_FIT·2^-7 and the gain slope per bin GAIN_SLOPE_FIT·2^-7. The trims themselves keep
+their units, because the final pass scales by the same ``2^-s``. ID reads 0x42414C15.
+
+Fit time, conversion and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fit must end within 60% of a 256-frame period, 0.6·256·128·0.8889/1.1111 = 15,729 clk_fit cycles,
+which the budget rounds to 15,700.
+
+.. table:: Fit time at LANES 5
+
+   ===========================================  ============  ==============  ======================
+   Figure                                       clk_fit       Margin to       Derivation
+                                                cycles        15,700
+   ===========================================  ============  ==============  ======================
+   Architecture estimate                        15,360        340 (2.2%)      24 issues for each of
+                                                                              640 bins
+   LANES 4 measurement scaled by 80/64          13,570        2,130 (13.6%)   10,856·80/64
+   RTL schedule, no missing word                13,544        2,156 (13.7%)   168·80 + 104
+   ===========================================  ============  ==============  ======================
+
+The architecture's estimate is the largest and leaves the least margin. The RTL issues 21 operations per
+bin, not 24, and the 10,856 cycles measured at LANES 4 are exactly 168·64 + 104, so no word was missing
+and the schedule scales exactly: the bins take 13,440 cycles and the final pass 104. The bins dominate,
+and every missing word would add a round of eight cycles. The figure that the workload test must read
+from FIT_TIME at LANES 5 is therefore 13,544 cycles. That is 15.05 us or 132.2 frames, far below 256
+frames, so the rule ``shift ≥ max(k, 8) − 7`` still holds. Because the converter waits for the solver,
+periods with ``k`` up to 7 last about the fit time, some 133 frames (some 107 frames with ``k`` up to 6
+at LANES 4).
+
+The converter offers one word every 18 clk_spec cycles (16.0 ns). The solver reads the eight words of a
+bin in the first round of that bin, one per cycle, and issues 20 more rounds before the next, so it
+reads eight words every 168 clk_fit cycles (186.7 ns), one per 23.3 ns on average. Neither rate depends on
+``LANES``. The FIFO holds 34 words: 32 in the macro, one at its output and one in the output register.
+It fills at the difference of the two rates, 19.6 words per us, and is full about 1.7 us into the
+conversion, some 110 words in. From then on the converter waits for ``write_ready``, and the occupancy
+stays between 26 and 34 words, because the solver takes eight at once and the converter writes them
+again within 8·16.0 = 128 ns, before the next bin's round. The solver therefore waits only in bin 0 when
+it starts idle, and the FIFO never overflows, because it applies backpressure. At LANES 5 a period gives
+641 words instead of 513, which lengthens the time at full occupancy and changes nothing else.
+
+Without backpressure a conversion takes 9 + 18·(8·80 + 3) = 11,583 clk_spec cycles, 10.3 us or 90.5
+frames (72.5 frames at LANES 4). At the solver's pace it ends when the FIFO takes the status word, after
+the solver has read word 640 − 34 = 606 in the first round of bin 75. That is about 75·168 = 12,600
+clk_fit cycles after the start word, 14.0 us or about 124 frames when the solver starts idle (about 97
+frames at LANES 4).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis (``make l5_synth``) holds 144,194 standard cells and 21 macros. That
+is within 0.2% of the estimate of 144,000 behind the cell ceiling, so the estimate stands. The 1.1
+synthesis at LANES 4 (``make eco_synth``) gives 125,867 cells and 14,856.2 um² of cells, within 5 um² of
+the frozen 1.0 synthesis, so the fifth lane with its four macros adds 18,327 cells. From synthesis to the
+routed layout 1.0 grew from about 126,000 cells to 134,527 (run 13), and the same growth gives the
+derivative about 154,000 placed cells, a little over half the ceiling.
+
+.. table:: Cells by unit, synthesis of the 1.1 RTL
+
+   ================================  ================  ================  ================  ================
+   Unit                              Cells, LANES 4    Cells, LANES 5    Area, LANES 4     Area, LANES 5
+                                                                         (um², macros      (um², macros
+                                                                         included)         included)
+   ================================  ================  ================  ================  ================
+   RLS solver                        22,629            22,616            3,034             3,031
+   Each bin lane (four macros)       17,887 to 18,705  17,756 to 18,705  3,141 to 3,222    3,126 to 3,223
+   Converter                         11,055            11,280            1,174             1,202
+   Trim unit, clk_fit side           13,055            12,598            1,560             1,487
+   Trim unit, clk_spec side          2,151             2,151             260               260
+   Bank control                      1,880             2,028             226               242
+   Register file and handshakes      2,068             2,031             262               258
+   Fit FIFO (one macro)              400               400               139               139
+   Clocks, resets and top            173               173               25                25
+   All units                         125,874           144,205           19,341            22,486
+   ================================  ================  ================  ================  ================
+
+The unit figures are those of the synthesis report before the netlist is tidied, with the macros at
+their Liberty area. The lanes, the converter's lane multiplexer and bank control's frame checks grow
+with ``LANES``. The trim unit differs by 457 cells although only its coherence threshold depends on
+``LANES``, and 417 of them are buffers of the mapping (1,403 against 986). The table of "Planned size"
+is run 03's synthesis, before the RTL froze.
+
+The outline follows the rule of "Floorplan", with the LEF sizes of the netlist's cells and macros. The
+synthesis holds 16,900.8 um² of cells and 5,720.1 um² of macros (20 of 8.36 x 33.6 um and one of
+6.08 x 16.8 um), 22,620.9 um² in all, so the core needs 43,502 um² at 52%. At 3:2 the width is
+sqrt(43,502/1.5) = 170.297 um, rounded up to 789 groups of four sites, 170.424 um. The height is
+43,502/170.424 = 255.257 um, rounded up to 473 pairs of rows, 255.420 um. The die adds 2.16 um on every
+side.
+
+.. table:: Outline of the derivative
+
+   ======  ==========  ===========  ============  =================  ===========
+   Item    Width (um)  Height (um)  Area (um²)    Height over width  Utilization
+   ======  ==========  ===========  ============  =================  ===========
+   Core    170.424     255.420      43,530        1.499              51.97%
+   Die     174.744     259.740      45,388        1.486
+   ======  ==========  ===========  ============  =================  ===========
+
+The die is 16% larger than the 1.0 die (39,208 um²), and its aspect lies within the goal of 1.4 to 1.6.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 1.0 floorplan rules with five lane strips. The flow's macro and pin scripts
+place everything by query from ``LANES`` and the core, so only the outline is a setting of its own
+(``l5/settings.tcl``). The figures below follow from the flow's formulas with the outline above,
+before any layout run.
+
+.. table:: Lane strips and macro rows, 1.0 against the derivative
+
+   ===============================  ===============  ==================
+   Item                             1.0 (LANES 4)    Derivative
+   ===============================  ===============  ==================
+   Strip height                     59.27 um         51.08 um
+   Macro height, with two halos     35.76 um         35.76 um
+   Cell rows between macro rows     23.5 um          15.3 um
+   Lane channels A and B            30.7, 25.2 um    35.7, 29.2 um
+   East end of the lane block       103.4 um         about 112.5 um
+   Clock pins (x)                   106.3 um         about 115 um
+   FIFO macro (x)                   120.3 um         about 128 um
+   Bin pins per lane, pitch         57, 0.97 um      57, 0.83 um
+   ===============================  ===============  ==================
+
+The channels are sized from the lane's own cells at 60% density over the strip height, so the shorter
+strip gives wider channels, and the lane block ends about 9 um further east. The converter, the FIFO
+macro, the solver and the trims keep the east part of the die, and the strip east of the FIFO is about
+5 um wider than in 1.0.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Both figures are estimates scaled from the 1.0 sign-off (run 13, TT, full load). Every macro draws what
+it draws in 1.0, because each lane adds into its own macros at the same rate. The standard-cell power is
+scaled by the synthesized cell area, 16,900.8 over 14,856.2 um² (1.138).
+
+.. table:: Power and static drop, estimate
+
+   ==============================  ===============  ===============  ======================================
+   Figure                          1.0 (run 13)     Derivative       Basis
+   ==============================  ===============  ===============  ======================================
+   Macros                          145.4 mW         180.3 mW         20·8.7 + 6.3 mW, with 2.5 mW per
+                                                                     128x64 and 1.0 mW for the FIFO added
+   Standard cells                  60.2 mW          68.5 mW          60.2 mW·1.138
+   Total                           205.6 mW         248.8 mW
+   Current at 0.7 V                293.7 mA         355.4 mA         1.21 times 1.0
+   Mean over the core              7.8 uA/um²       8.2 uA/um²       43,530 um² against 37,482 um²
+   Cells, mean outside macros      2.6 uA/um²       2.6 uA/um²       lane channels at the same density
+   128x64 macro, FIFO              44, 88 uA/um²    44, 88 uA/um²    unchanged
+   Static drop, VSS and VDD        1.64%, 1.41%     about 1.64%,     local loads unchanged, 1.99% and
+                                                    1.41%            1.71% if it grew with the current
+   ==============================  ===============  ===============  ======================================
+
+The grid of "Power grid" holds. Its pitches are set by the current per area of the macros and cells,
+which does not change, and every stage of the drop budget lies between a macro or a cell row and the
+nearest M9 pin strap, at most 10.8 um away. Sign-off feeds every M9 strap over its whole length, so the
+taller die (259.74 um against 241.38 um) lengthens no path inside the block. The derivative has eight M9
+pin straps of each net (seven VDD and eight VSS in 1.0), which carry about 44 mA each against 42 mA on
+VDD and 37 mA on VSS in 1.0. That concerns the chip's grid, not the block's drop.
+The lane rows are 17.5 um apart instead of 25.7 um, but each row's current leaves on its own M8 straps.
+The static drop is therefore expected near 1.64%. If it grew with the block's current instead, VSS would
+reach 1.99%, at the 2% limit, and the chip could add nothing on top, so the derivative's sign-off must
+measure it. The macros sit at new offsets to the core straps, so the grid stage's log must also be
+checked for vias that it could not build, like the 27 of 1.0.
+
+Clock trees of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built by the 1.0 script, which designs each tree from the placed sink map, so their
+structure is the same and only the distances change. The clock pins and controllers sit at the south
+edge just east of the lane block (about x = 115 um). Each root gate goes to the centre of its domain's
+sinks, weighted by the registers behind each clock gate, and the spines fan out from there.
+
+The centres scale with the die. In 1.0, clk_spec's centre lies at 49% of the core width and 47% of its
+height, and clk_fit's at 82% and 53%, so the derivative's are expected near (86, 122) um and
+(142, 137) um. Each trunk then runs about 152 um (clk_spec) and 161 um (clk_fit) from the controller,
+against 140 and 147 um in 1.0. The farthest taps of clk_spec serve lane 0 at the north edge, about
+110 um north of the centre, against 98 um in 1.0.
+
+The level budget above holds with a smaller margin. At the wide M6 clock wires a trunk or spine costs
+about 0.3 ps per um with its load, so the longer trunk and spines add about 4 ps each, and the
+derivative's clk_spec insertion is expected near 318 ps (309.8 ps in 1.0) and its skew near 70 ps
+(63.5 ps), against 350 and 80 ps. clk_fit's sinks stay in the east half, so its insertion grows by the
+trunk only, to about 279 ps (274.1 ps). The placed design gives the centres and these figures before
+the trees are built, and the run record compares them with the built trees.
+
 Unit sections
 -------------
 

@@ -54,8 +54,8 @@ $(call l5_stamp,scripts):
 	@touch $@
 
 # Flow stages of the derivative: make l5_STAGE runs the base make's STAGE on the derivative.
-L5_TARGETS := synth floorplan place report picture scan_stitch cts cts_repair global_route route back_end handoff \
-  check_floorplan targets
+L5_TARGETS := $(STAGES) $(BACK_END_STAGES) $(addprefix redo_,$(STAGES) $(BACK_END_STAGES)) place route back_end \
+  handoff redo_handoff check_floorplan check_floorplan_fails targets
 .PHONY: $(addprefix l5_,$(L5_TARGETS))
 $(addprefix l5_,$(L5_TARGETS)): l5_%: $(call l5_stamp,source) $(call l5_stamp,scripts)
 	$(L5_MAKE) $*
