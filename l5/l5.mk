@@ -61,11 +61,13 @@ $(addprefix l5_,$(L5_TARGETS)): l5_%: $(call l5_stamp,source) $(call l5_stamp,sc
 	$(L5_MAKE) $*
 
 # Sign-off of the derivative: its hand-off views, the sign-off command in full with --record, and the
-# project's own checks on its database
+# project's own checks on its database. The four-state and scan shift checks have testbenches of their
+# own at five lanes (l5/bench.mk).
+L5_OWN_CHECKS = $(subst scan_shift,l5_scan_shift,$(subst four_state,l5_four_state,$(OWN_CHECKS)))
 L5_CHECK_VARS := BUILD=$(L5_BUILD) LANES=$(L5_LANES) SIGNOFF_CONFIG=signoff/$(DESIGN)_l5.toml \
   SYNTH_NETLIST=$(L5_BUILD)/results/1_synth.v RTL_DIR=$(L5_SRC)/rtl OCC_RTL_DIR=$(L5_SRC)/rtl \
   SCAN_NETLIST=$(L5_BUILD)/results/final.v SCAN_DB=$(L5_BUILD)/results/3_4_scan_stitch.odb \
   SCAN_REPORT=$(L5_BUILD)/reports/scan_chains.txt KIT_LIB_DIR=$(L5_BUILD)/kit HANDOFF_DIR=$(L5_BUILD)/handoff
 .PHONY: signoff_l5
 signoff_l5: l5_handoff
-	$(call release_signoff,signoff/$(DESIGN)_l5.toml,$(L5_BUILD)/checks,$(OWN_CHECKS),$(L5_CHECK_VARS),Five-lane derivative)
+	$(call release_signoff,signoff/$(DESIGN)_l5.toml,$(L5_BUILD)/checks,$(L5_OWN_CHECKS),$(L5_CHECK_VARS),Five-lane derivative)

@@ -105,16 +105,16 @@ occ_timed_fails: $(TIMED_SDF)/band_aligner_ss.sdf
 # Testbench runs longer than the sign-off time-out: weak tones over a period at k = 16, the closed loop
 # over 20 results at k = 4, 7 and 8, and resets in every cycle of every transfer between clocks.
 BENCH_JOBS ?= 3
+BENCH_LONG_RUNS := "+test=weak_tones +k=16 +limit_us=12000" \
+  "+test=closed_loop +k=4 +periods=20 +limit_us=4000" \
+  "+test=closed_loop +k=7 +periods=20 +limit_us=4000" \
+  "+test=closed_loop +k=8 +periods=20 +limit_us=4000" \
+  "+test=reset_sweep +limit_us=6000" \
+  "+test=reset_sweep +limit_us=6000 +seed=7 +verilator+rand+reset+2" \
+  "+test=fifo_sweep +limit_us=6000" \
+  "+test=handoff_sweep +limit_us=6000"
 bench_long: bench_probe
-	BENCH_JOBS=$(BENCH_JOBS) scripts/bench_long.sh $(CHECKS)/bench_long \
-	  "+test=weak_tones +k=16 +limit_us=12000" \
-	  "+test=closed_loop +k=4 +periods=20 +limit_us=4000" \
-	  "+test=closed_loop +k=7 +periods=20 +limit_us=4000" \
-	  "+test=closed_loop +k=8 +periods=20 +limit_us=4000" \
-	  "+test=reset_sweep +limit_us=6000" \
-	  "+test=reset_sweep +limit_us=6000 +seed=7 +verilator+rand+reset+2" \
-	  "+test=fifo_sweep +limit_us=6000" \
-	  "+test=handoff_sweep +limit_us=6000"
+	BENCH_JOBS=$(BENCH_JOBS) scripts/bench_long.sh $(CHECKS)/bench_long $(BENCH_LONG_RUNS)
 
 # Lone resets aimed at FIFO words by probes on the FIFO inside the design, which the sign-off bench
 # must not reach.
