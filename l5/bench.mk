@@ -85,3 +85,21 @@ l5_scan_shift: l5_four_state_root
 	cd $(L5_FOUR_STATE_ROOT) && SCAN_DB=$(CURDIR)/$(L5_BUILD)/results/3_4_scan_stitch.odb \
 	  SCAN_REPORT=$(CURDIR)/$(L5_BUILD)/reports/scan_chains.txt CHECK_THREADS=$(CHECK_THREADS) \
 	  scripts/scan_shift.sh $(CURDIR)/$(L5_CHECKS)/scan_shift
+
+# The probe run of reset_spec must fail on the derivative's RTL with the clk_spec root gate held open,
+# which no port of the sign-off bench shows, on its count of gated edges while idle.
+L5_GATE_OPEN_RTL := $(L5_CHECKS)/spoiled/rtl_gate_open
+.PHONY: l5_bench_probe_gate_fails
+l5_bench_probe_gate_fails: $(call l5_stamp,source)
+	@rm -rf $(L5_GATE_OPEN_RTL) && mkdir -p $(L5_GATE_OPEN_RTL) && cp -r $(L5_SRC)/rtl $(L5_GATE_OPEN_RTL)/
+	@sed -i '/clock_gate u_root_gate_spec/,/);/s/\.enable(spec_gate_enable)/.enable(1'"'"'b1)/' $(L5_GATE_OPEN_RTL)/rtl/band_aligner.sv
+	@grep -q "\.enable(1'b1)" $(L5_GATE_OPEN_RTL)/rtl/band_aligner.sv || { echo "the root gate was not held open"; exit 1; }
+	@if $(L5_PROBE) BENCH_RTL_DIR=$(L5_GATE_OPEN_RTL)/rtl scripts/bench_long.sh $(L5_CHECKS)/spoiled/bench_probe_gate_open \
+	    "+test=reset_spec"; then \
+	  echo "l5_bench_probe passed a clk_spec root gate held open"; exit 1; \
+	elif ! grep -q "ERROR.*clk_spec root gate passed [1-9][0-9]* edges in 256 idle cycles" \
+	    $(L5_CHECKS)/spoiled/bench_probe_gate_open/run.test=reset_spec.log; then \
+	  echo "l5_bench_probe failed, but not on the count of gated edges"; exit 1; \
+	else \
+	  echo "l5_bench_probe failed on a clk_spec root gate held open, as it must"; \
+	fi
