@@ -270,7 +270,8 @@ SIGNOFF_LOCK := build/signoff.lock
 define release_signoff
 	@mkdir -p $(2)
 	@start=$$(date +%s); failed=""; \
-	( flock $(SIGNOFF_LOCK) signoff run $(1) --record > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status ) & \
+	( flock $(SIGNOFF_LOCK) signoff run $(1) --record > $(2)/signoff.log 2>&1 && status=0 || status=$$?; \
+	  echo $$status > $(2)/signoff.status ) & \
 	for check in $(3); do \
 	  echo "== $(5): $$check"; \
 	  $(MAKE) --no-print-directory $(4) $$check || failed="$$failed $$check"; \

@@ -330,3 +330,97 @@ chains and scan enables untouched by the new cells; setup on bits 4 to 31 and on
 placement of every new cell with every 1.0 cell locked and within 8.5 um of a tap; a lone rst_spec_n
 on a saturated count, which clears it (an APB read during the reset ends in apb_pslverr); and the
 choice of the reset net and the load of the buffered ``high``.
+
+Five-lane derivative plan
+-------------------------
+
+The derivative's plan (specification, section "Five-lane derivative") was read against the
+requirements and the architecture by a reviewer who had no part in it, before any layout run of the
+derivative. The cases were worked on the plan, its settings, the derivative's RTL and first synthesis,
+and the sign-off bench result of the derivative's first bench run. The timing figures in the failing
+cases come from OpenSTA on the synthesized netlists at SS without wires.
+
+.. list-table:: Findings on the derivative's plan
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The derivative's first sign-off bench run failed 3 of its 12 runs at LANES 5: the settle test
+       found a period of 28 frames where 16 were expected, the bank hazard test read LANE_ERRORS
+       0x21e8 against the model's 0x17d2, and the false-period test missed the revert decision.
+       Coverage and mutants could not run.
+     - Three bench faults, no RTL change. The lane model keeps its last three beats in fixed slots,
+       because Verilator 5.046 loses queue entries in an array of five. The settle test waits for the
+       conversion that a lone rst_fit_n leaves running, which at LANES 5 outlasts 16 frames. The
+       decision read is repeated until its counters hold still, a race that LANES 4 can also meet.
+       The fixes are in the derivative's bench patch, since the release bench is locked.
+     - ``signoff run signoff/band_aligner_l5.toml --only lock,design,bench,mutants,coverage``: every
+       run passes, 5.000 bins per cycle, fit time 13,544 clk_fit cycles, mutants 29 of 30, line
+       coverage 98.88%. The mutant that holds the clk_spec root gate open survives the sign-off
+       draw, since no port shows it and the sign-off bench may not look inside. The probe bench
+       counts the gate's edges while idle, and ``make l5_bench_probe_gate_fails`` sees it fail with
+       the gate held open (256 edges in 256 idle cycles).
+   * - D2
+     - serious
+     - The saturating counters are synthesized again at LANES 5, without the hand-built logic of the
+       1.1 ECO. Bank control alone loses 69 ps into ``error_events`` and 64 ps into
+       ``saturated_beats`` from LANES 4 to 5, and on the whole netlist ``error_events`` D arrives
+       108 ps later than in 1.0. Against run 13's routed +84.4 ps on that endpoint, the routed
+       derivative could miss by 25 to 45 ps.
+     - The flow's rule decides: a path that misses at placement by more than about 5% of the clk_spec
+       period and grows with LANES is fixed at its cause before routing. The placed derivative meets
+       it (+0.6 ps on ``error_events[30]`` after repair, placement parasitics), so the RTL stays as it
+       is. Registering the per-cycle increments ahead of the saturating add is the fix if the routed
+       layout misses.
+     - Placement of run 15: worst clk_spec setup −9.3 ps on the lane products, the counters +0.6 ps.
+       The routed figure is in the derivative's sign-off of run 15.
+   * - D3
+     - minor
+     - The first committed setting made the core 255.960 um tall, while the plan derives 255.420 um,
+       so a build would have had a different outline from the specification's.
+     - The setting is 255.420 um, committed with the plan before the first layout run.
+     - Floorplan of run 15: core 170.424 x 255.420 um, 52.0% at the floorplan; the floorplan check
+       passes on the placed database.
+   * - D4
+     - minor
+     - The derivative's limits have no die-area goal yet, so nothing in sign-off stops the outline
+       from growing.
+     - The area (die 45,388 um²) joins the limits when the derivative's outline is frozen into them.
+     - Open until then.
+   * - D5
+     - minor
+     - The cell ceiling of the derivative's limits is 290,000, while twice the estimate of 144,000 is
+       288,000.
+     - None in the design. The placed derivative has 153,658 cells, so the difference cannot bind.
+     - Open; the limit is the specification's.
+   * - D6
+     - note
+     - The level rows of the insertion budget ("Clock trees") are exceeded at LANES 5 by the longer
+       trunk and spines, although the total and the skew are expected to hold.
+     - Only the total of 350 ps and the skew of 80 ps bind; the rows are the 1.0 design's figures.
+     - ``make targets`` on the derivative's final database, in its run record.
+   * - D7
+     - note
+     - The static drop estimate lies between 1.64% and 1.99% against 2%, with no fallback stated.
+     - If the derivative misses 2%, the M9 pin straps go to half their pitch over the lane block,
+       which takes no signal tracks.
+     - The derivative's sign-off ir check.
+   * - D8
+     - note
+     - The bench bounds the fit time by ``FIT_CYCLES + 8·64``, a four-lane figure, so at LANES 5 the
+       bound is valid but looser than 80 bins per overlap give.
+     - None; the bench of the releases is locked, and the workload run reads the exact figure.
+     - The workload run at LANES 5 reads 13,544 cycles, the planned figure.
+
+Checked and found sound: the outline arithmetic and the utilization after growth (about 57%), the
+285 west pins at 0.826 um (17 M4 tracks), the macro columns and channels from the flow's formulas, the
+converter's lane fetch and issue addresses (199 ps or more of slack before wires), the widths at
+LANES 5, the fit time, the FIFO rates, the root-gate enable and reset reach over the taller die, the
+power estimate, the scan chains and the sign-off configuration. Not checked by the review: any layout
+stage, congestion, hold at FF and static drop.
