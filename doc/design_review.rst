@@ -379,7 +379,9 @@ cases come from OpenSTA on the synthesized netlists at SS without wires.
        is. Registering the per-cycle increments ahead of the saturating add is the fix if the routed
        layout misses.
      - Placement of run 15: worst clk_spec setup −9.3 ps on the lane products, the counters +0.6 ps.
-       The routed figure is in the derivative's sign-off of run 15.
+       After the routed ECO the whole design meets setup at +5.1 ps at SS on the flow's extraction, so
+       the counters keep at least that. The sign-off figure is open until the derivative's sign-off
+       of record.
    * - D3
      - minor
      - The first committed setting made the core 255.960 um tall, while the plan derives 255.420 um,
@@ -404,7 +406,9 @@ cases come from OpenSTA on the synthesized netlists at SS without wires.
      - The level rows of the insertion budget ("Clock trees") are exceeded at LANES 5 by the longer
        trunk and spines, although the total and the skew are expected to hold.
      - Only the total of 350 ps and the skew of 80 ps bind; the rows are the 1.0 design's figures.
-     - ``make targets`` on the derivative's final database, in its run record.
+     - Run 15, ``make targets`` on the derivative's final database: clk_spec 340.3 ps and 65.0 ps of
+       skew, clk_fit 301.7 and 60.1 ps. clk_spec is 22 ps over the plan, 23.3 ps of it from a repair
+       buffer on the clock port's net (run 15, "Clock trees").
    * - D7
      - note
      - The static drop estimate lies between 1.64% and 1.99% against 2%, with no fallback stated.

@@ -698,6 +698,12 @@ derivative's clk_spec insertion is expected near 318 ps (309.8 ps in 1.0) and it
 trunk only, to about 279 ps (274.1 ps). The placed design gives the centres and these figures before
 the trees are built, and the run record compares them with the built trees.
 
+In run 15 the built centres lay at (85.7, 118.4) um and (140.5, 141.4) um. The final layout has clk_spec
+insertion 340.3 ps with 65.0 ps of skew and clk_fit 301.7 ps with 60.1 ps (``make targets``). clk_spec
+is 22 ps over the estimate, because the timing repair after the tree buffered the clock port's net and
+put the mode mux behind the new buffer (23.3 ps on every sink). Keeping the port nets out of that repair
+is left to the derivative's closing work.
+
 Unit sections
 -------------
 

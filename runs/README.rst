@@ -173,6 +173,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 134,617
      - 16,909.1 (sign-off)
+   * - `15-five-lane-first-pass`_
+     - 09f48a7 (1.0 rebuild); 900d2ef to the record's commit (derivative)
+     - five-lane derivative through GDS and its sign-off run; 1.0 rebuilt from an empty build, equal to run 13
+     - +5.1 (derivative, flow extraction after the ECO)
+     - 0
+     - +0.9 (derivative, FF, flow extraction)
+     - 0
+     - 0 router violations
+     - 158,949
+     - 18,903.5 (derivative, placed)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -187,3 +197,4 @@ standard-cell area without macros, taps or fill.
 .. _12-scan-enable-tree-and-routed-eco: 12-scan-enable-tree-and-routed-eco.rst
 .. _13-routed-budgets-and-threshold-eco: 13-routed-budgets-and-threshold-eco.rst
 .. _14-saturating-counter-eco: 14-saturating-counter-eco.rst
+.. _15-five-lane-first-pass: 15-five-lane-first-pass.rst

@@ -12,32 +12,35 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the p
 
 The design is at release 1.1: release 1.0 with the error counters LANE_ERRORS and SATURATIONS
 saturating at 0xFFFFFFFF instead of wrapping, made as an ECO on the 1.0 layout (specification, section
-"Engineering changes").
+"Engineering changes"). A five-lane derivative of 1.1 is in progress (section "Five-lane derivative"
+below).
 
 ![Final placement of release 1.1 (run 14) without fill, standard cells coloured by unit, the 16 accumulator macros in four lane rows and the FIFO macro east of them, pin sides marked](doc/layout_1_1.png)
 
 The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.png](doc/layout.png) is
-the same drawing of 1.0 (run 13). The fast clock trees of run 13, one colour for each level from the
-controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png) and [clk_fit](doc/clock_tree_fit.png)
-(`make clock_pictures`). The ECO leaves the trees as they are.
+the same drawing of 1.0 (run 13, drawn again byte for byte from run 15's rebuild), and
+[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 15). The fast clock trees of run 13,
+one colour for each level from the controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png)
+and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees as they are.
 
 ## Releases
 
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
 | 1.1 | defe70b | 14 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
-| 1.0 | 1504402 | 13, rebuilt in run 14 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+| 1.0 | 1504402 | 13, rebuilt in runs 14 and 15 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+| five-lane derivative | in progress | 15 | first full pass (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
 
-**Status: signed off, release 1.1.** Run 14 built commit defe70b from a clean clone with
-`make THREADS=8 signoff`. The 1.0 stages through `final` reused run 13's build folder, whose stage keys
-equal those of this commit (the 1.0 RTL, constraints and flow scripts are unchanged). The 1.0 hand-off
-views and the whole 1.1 ECO ran in a first make at commit fae9ccf, whose 1.1 sign-off failed for want
-of the patched copy, which no ECO stage asked for. A second make at defe70b, with the same stage keys,
-ran both sign-off configurations with `--record` and the own checks of both databases
-([runs/14-saturating-counter-eco.rst](runs/14-saturating-counter-eco.rst)). Both configurations gave
-SIGNOFF PASS, every own check passed on both databases, and `signoff run --release` passed for both.
-[signoff/pending](signoff/pending) is empty. Every figure below comes from run 14 unless a row names
-another run.
+**Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
+come from runs 13 and 14. Run 15 ([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst))
+rebuilt 1.0 from an empty build in a clean clone of commit 09f48a7, whose Makefile pins each release's
+thread count, with a plain `make signoff`. It repeated run 13 exactly: the same clock targets, and the
+20 recorded sign-off figures wrote runs/signoff.csv without a change. That sign-off failed only its lock
+check, because 09f48a7 predates the copy of the derivative's locked limits; every other check and every
+own check passed. The 1.1 part of the same make was killed by the kernel for want of memory during its
+ECO routing, while the derivative routed beside it, and a second try at f965344 was stopped for time
+before its sign-off, so run 15 has no 1.1 sign-off of its own. Release 1.1 stands on run 14.
+[signoff/pending](signoff/pending) lists what the derivative still misses.
 
 ## Targets and results
 
@@ -73,6 +76,37 @@ they are estimates. The ECO limits are twice the plan's estimates (specification
 changes"). The frozen check compares cells with signal pins, so the 376 fill cells that the ECO took
 out beside the new cells, and the fill that it put in the gaps, are not in its figures.
 
+## Five-lane derivative (in progress)
+
+The derivative is the 1.1 function at `LANES` 5 on its own outline: a 640-bin frame, 80 bins per
+overlap, 20 accumulator macros and the FIFO macro (specification, section "Five-lane derivative"). Its
+sources are a copy under `build/l5/src` with the 1.1 patches and `l5/*.patch`, and its flow runs the 1.0
+scripts from a copy whose settings end with `l5/settings.tcl`, so the 1.0 and 1.1 stage keys do not
+change (`make stage_keys`). Run 15 took it through a first full pass at eight threads; closure and a
+release follow.
+
+![Final placement of the five-lane derivative (run 15) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
+
+| Figure | Limit or plan | Run 15 | Source |
+|---|---|---|---|
+| Outline | 52% of cells and macros, about 3:2 | core 170.424 x 255.420 um, die 174.744 x 259.740 um (45,388 um²), 52.0% at the floorplan | first synthesis, 144,194 cells |
+| Placed timing at SS, before routing | within about 5% of 888.9 ps | clk_spec −9.3 ps, clk_fit −7.9 ps | reports/summary.txt |
+| Routing | no overflow, no violation | 0 overflow, 0 violations, 762,049 um | global and detailed route |
+| Setup and hold after the routed ECO | 0 ns | +5.1 ps at SS, +0.9 ps at FF | flow extraction, eco stage |
+| Insertion delay, SS | 350 ps | clk_spec 340.3, clk_fit 301.7, pclk 127.3 ps | make targets |
+| Skew, SS | 80 ps | clk_spec 65.0, clk_fit 60.1, pclk 5.5 ps | make targets |
+| SLVT share, utilization | 28%, 70% | 6.1%, 58.1% (158,949 cells) | make targets |
+| Throughput, fit time | 5 bins per cycle, 15,700 cycles | 5.000, 13,544 | bench test=workload |
+| Bench, coverage, mutants | pass | pass, lines 98.88%, 29 of 30 | `signoff run ... --only lock,design,bench,mutants,coverage` |
+| Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | make occ_capture, occ_timed |
+| Known outputs after reset | no X | none, on the RTL and the synthesized netlist | make l5_four_state |
+| Scan shift | every chain | «SCANSHIFT» | make l5_scan_shift |
+| Sign-off | SIGNOFF PASS | «L5VERDICT» | make signoff_l5 |
+
+clk_spec's insertion is 340.3 ps against a plan of about 318 ps: the timing repair after the tree
+buffers the clock port's net and put the mode mux behind the new buffer (23.3 ps). The fix changes a 1.0
+script's result too, so it is left to the closing work with the 1.0 database rebuilt and compared.
+
 ## Sign-off of run 14
 
 `make signoff` ran the sign-off command in full with `--record` on both configurations, one after the
@@ -107,6 +141,31 @@ power grid's missing-via warnings from the grid stage, and the 1.1 routing repor
 the layout pictures, and the design review rows R1, R3, R4, R6 and R7, which now name the runs that
 cover them.
 
+Closed in run 15: the derivative's plan, review (design review, rows D1 to D8), bench, layout through
+GDS and hand-off views; the pinned thread counts (1.0 at twelve, the 1.1 ECO at eight), with the 1.0
+rebuild from an empty build equal to run 13.
+
+Open for the derivative:
+
+- Its sign-off of record, listed under "Five-lane derivative" above with its state at the end of run 15,
+  and every failing item in [signoff/pending](signoff/pending).
+- clk_spec's insertion of 340.3 ps leaves 9.7 ps to the 350 ps limit, because the repair after the tree
+  buffers the clock port's net (run 15, "Clock trees").
+- The die-area goal joins the derivative's locked limits once its outline is frozen (design review, D4).
+  The locked cell ceiling of 290,000 is not twice the estimate of 144,000 (288,000, D5); it cannot bind
+  at 158,949 cells.
+- The mutant that holds the clk_spec root gate open survives the sign-off draw; only the probe bench
+  sees it (`make l5_bench_probe_gate_fails`).
+- `make ci` runs the derivative's bench, mutants and coverage and its flow through scan stitching; it
+  leaves out routing, the derivative's sign-off and its own checks, as it does for 1.0.
+
+Open for the releases:
+
+- Run 15 has no 1.1 database or sign-off of its own (memory, then time), and the clk_fit insertion of
+  1.1 (276.2 ps in run 14 against 274.1 ps in 1.0) is still not traced to the wire or load that moved.
+- The 1.0 sign-off of run 15 ran at 09f48a7, before the derivative's locked limits were copied, so its
+  lock check failed; no 1.0 sign-off passed at a later commit in this run.
+
 Open, none of them a sign-off item:
 
 - Before a `scan_clk` rise the protocol's settle rule asks for the `scan_en` tree's 0.82 ns at SS,
@@ -130,12 +189,15 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the 1.1 bench on the patched copy, the flow through scan stitching into `build/ci/`, `signoff run --early` on the stitched database, and the floorplan check on the placed database, which must also fail on a spoiled copy |
+| `make ci` | The test command: `signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the 1.1 bench on the patched copy, the derivative's bench with its mutants and coverage, the flow of 1.0 and of the derivative through scan stitching, `signoff run --early` on each stitched database, and the floorplan check on each placed database, which must also fail on a spoiled copy |
 | `make flow` | Synthesis through detailed placement into `build/flow/`, with the timing summary and the layout picture |
 | `make back_end` | Scan stitching, clock trees, routing, the ECO, fill, the final views and the timing views |
 | `make handoff` | Collects the 1.0 GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/handoff/` |
 | `make eco_handoff` | The 1.1 ECO on the 1.0 final database in `build/eco/`, and its hand-off views in `build/eco/handoff/` |
 | `make signoff` | Everything above, then the sign-off command in full on both releases and the own checks of both databases |
+| `make l5_<stage>`, `make signoff_l5` | The derivative's flow stages in `build/l5/`, and its hand-off views, sign-off with `--record` and own checks |
+| `make l5_bench_long`, `make l5_bench_probe`, `make l5_four_state`, `make l5_scan_shift` | The derivative's long and probe benches and its own simulation checks; each `_fails` target must fail on a spoiled input |
+| `make stage_keys` | Prints the content key of every stage of both releases |
 | `make targets`, `make power_ratio`, `make four_state`, `make occ_capture`, `make occ_timed`, `make scan_shift`, `make check_handoff_sdc` | The own checks one at a time; each `_fails` target must fail on a spoiled input |
 | `make bench_long`, `make bench_probe`, `make eco_bench_probe` | The bench runs that are too long for the sign-off bench's time-out (runs/long-bench.rst), and the 1.1 probe runs across the counters' top |
 | `make eco_unit_cones` | Bank control synthesized alone, 1.0 and 1.1, with the cells of the counters' next-state cones |
@@ -143,11 +205,16 @@ command, which is the project's sign-off.
 | `make redo_<stage>`, `make redo_eco_<stage>` | Runs a stage and every later one again |
 | `make check_floorplan` | Holds the placed database to the floorplan targets |
 
-Each stage saves its checkpoint in `build/flow/results/` (1.1: `build/eco/results/`) and is redone only
-when the content of its inputs changes. `.ci/run` installs what CI needs and calls `make ci`. A whole
-`make signoff` from an empty build takes about three and a half hours at twelve threads for 1.0 (run
-13), and the 1.1 ECO with both sign-off runs and the own checks adds about two and a half hours at eight threads (run 14: 45 minutes of ECO stages, then the two
-sign-off runs one after the other beside the own checks).
+Each stage saves its checkpoint in `build/flow/results/` (1.1: `build/eco/results/`, the derivative:
+`build/l5/results/`) and is redone only when the content of its inputs changes. `.ci/run` installs what
+CI needs and calls `make ci`, which took 69 minutes on a clean clone at 9145326 beside the layout runs of
+run 15. The thread counts are fixed in the Makefile, since detailed routing gives another result at
+another count: 1.0 at twelve threads, the 1.1 ECO and the derivative at eight. In run 15 the 1.0 chain
+took 2 h 46 min from synthesis to its hand-off views and 41 minutes more for its sign-off with the own
+checks; the 1.1 ECO took 45 minutes of stages in run 14, and its sign-off about 40 more; the derivative
+took about 3 h 45 min from its floorplan to its hand-off views. `make signoff` runs the 1.0 sign-off during the 1.1 ECO.
+The derivative has its own target, `make signoff_l5`, because its detailed routing and the ECO's do
+not fit in 48 GB together with the sign-off runs (run 15).
 
 ## Layout of the repository
 
@@ -159,6 +226,7 @@ sign-off runs one after the other beside the own checks).
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the cell maps of the wrappers |
 | `eco/` | The 1.1 change: RTL and testbench patches, the ECO scripts on the 1.0 database and their make rules |
+| `l5/` | The five-lane derivative: its patches, settings and make rules |
 | `scripts/` | Floorplan check, layout picture and the own checks |
 | `signoff/` | Sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
 | `doc/` | Specification, interface, integration guides, design review |
