@@ -209,7 +209,33 @@ threshold swaps took 30 cells faster:
 Sign-off
 ~~~~~~~~
 
-«L5 SIGNOFF»
+``make signoff_l5`` ran ``signoff run signoff/band_aligner_l5.toml --record`` in full on the final
+database and wrote the derivative's 20 rows of runs/signoff.csv. It took 11,490 s, most of it while the
+machine ran out of memory (above):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 44 of 14419 registers' next states differ from the RTL: u_converter.u_linear.y[0], ...
+         note: 10 registers of the RTL have no partner: u_solver.regressor[29], u_solver.regressor[27],
+               u_solver.weight_value[29], u_solver.weight_value[27], u_solver.log_gain_value[27] and 5 more
+   PASS  slack        63 of 63 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... die_area_um2=45388 cell_area_um2=19609 power_mw=251.64 setup_slack_ns=0.005075 hold_slack_ns=0.000908 ...
+   SIGNOFF FAIL band_aligner_l5 (not signed off): 27 passed; failed: rtl
+
+Every other check passed: lock, design, size, structure, bench, equiv, coverage, mutants, lvs, grid,
+drc (94 of 468 windows), gatesim, power, placement, parasitics, electrical, slack, corners, macros,
+crossings, ir, clocks, constrained, sdc, exceptions, routing and goals. The one failure is listed in
+signoff/pending with its figure, so the configuration now reads SIGNOFF OPEN; its cause (registers that
+the derivative's synthesis dropped or renamed in the solver) was not analysed in this run. Power is
+251.6 mW against the plan's estimate of 248.8 mW.
+
+The own checks on the derivative's database passed: ``make targets`` (above), ``make l5_four_state``
+(RTL and synthesized netlist), ``make occ_capture``, ``make occ_timed``, ``make l5_scan_shift`` (8 of 8
+chains, 14,268 scan flops), ``make power_ratio`` and ``make check_handoff_sdc``. ``make signoff_l5`` as
+it ran also reported ``four_state`` failed, because it used the release's four-lane testbench on the
+five-lane netlist; the target now runs the five-lane one.
 
 What was not run or not checked
 -------------------------------

@@ -100,8 +100,9 @@ release follow.
 | Bench, coverage, mutants | pass | pass, lines 98.88%, 29 of 30 | `signoff run ... --only lock,design,bench,mutants,coverage` |
 | Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | make occ_capture, occ_timed |
 | Known outputs after reset | no X | none, on the RTL and the synthesized netlist | make l5_four_state |
-| Scan shift | every chain | «SCANSHIFT» | make l5_scan_shift |
-| Sign-off | SIGNOFF PASS | «L5VERDICT» | make signoff_l5 |
+| Scan shift | every chain | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rtl` alone, 27 passed: setup +5.075 ps, hold +0.908 ps, 251.6 mW (estimate), IR, DRC and LVS pass; `rtl` is now a pending row | make signoff_l5, run 15 |
+| Idle-to-full power, hand-off SDC | 15%, no error | pass, pass | make power_ratio, check_handoff_sdc |
 
 clk_spec's insertion is 340.3 ps against a plan of about 318 ps: the timing repair after the tree
 buffers the clock port's net and put the mode mux behind the new buffer (23.3 ps). The fix changes a 1.0
@@ -147,8 +148,9 @@ rebuild from an empty build equal to run 13.
 
 Open for the derivative:
 
-- Its sign-off of record, listed under "Five-lane derivative" above with its state at the end of run 15,
-  and every failing item in [signoff/pending](signoff/pending).
+- Its one failing sign-off check, `rtl`: 44 of 14,419 registers' next states differ from the RTL, all
+  through 10 solver registers of the RTL without a partner in the synthesized netlist. The cause is not
+  analysed yet; the row is in [signoff/pending](signoff/pending).
 - clk_spec's insertion of 340.3 ps leaves 9.7 ps to the 350 ps limit, because the repair after the tree
   buffers the clock port's net (run 15, "Clock trees").
 - The die-area goal joins the derivative's locked limits once its outline is frozen (design review, D4).
