@@ -82,7 +82,8 @@ The derivative is the 1.1 function at `LANES` 5 on its own outline: a 640-bin fr
 overlap, 20 accumulator macros and the FIFO macro (specification, section "Five-lane derivative"). Its
 sources are a copy under `build/l5/src` with the 1.1 patches and `l5/*.patch`, and its flow runs the 1.0
 scripts from a copy whose settings end with `l5/settings.tcl`, so the 1.0 and 1.1 stage keys do not
-change (`make stage_keys`). Run 15 took it through a first full pass at eight threads; closure and a
+change (`make stage_keys`). Run 15 took it through a first full pass at eight threads (layout at commit
+900d2ef, benches at 4edfebb, sign-off rows recorded in 196ec56); closure and a
 release follow.
 
 ![Final placement of the five-lane derivative (run 15) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
