@@ -342,6 +342,19 @@ clock_pictures:
 	CHECKPOINT=final.odb $(OPENROAD) scripts/clock_tree_edges.tcl
 	klayout -zz -r scripts/clock_tree_picture.py
 
+# Clock arrivals of clk_fit in 1.0 and 1.1, lined up sink by sink and stage by stage, and the coupling of
+# the clk_fit trunk in both extractions: the trace of 1.1's clk_fit insertion (run 16's record).
+.PHONY: clock_trace_1_1
+clock_trace_1_1:
+	@test -f $(RESULTS)/final.odb -a -f $(ECO_RESULTS)/final.odb || { echo "Both final databases are needed"; exit 1; }
+	CLOCK=clk_fit ARRIVALS_OUT=$(REPORTS)/clock_arrivals_clk_fit.txt $(OPENROAD) scripts/clock_arrivals.tcl
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CLOCK=clk_fit ARRIVALS_OUT=$(ECO_REPORTS)/clock_arrivals_clk_fit.txt \
+	  $(OPENROAD) scripts/clock_arrivals.tcl
+	python3 scripts/clock_compare.py $(REPORTS)/clock_arrivals_clk_fit.txt $(ECO_REPORTS)/clock_arrivals_clk_fit.txt \
+	  | tee $(ECO_REPORTS)/clock_trace_clk_fit.txt
+	python3 scripts/spef_coupling.py clock_trunk_fit_out $(RESULTS)/final.spef $(ECO_RESULTS)/final.spef \
+	  | tee -a $(ECO_REPORTS)/clock_trace_clk_fit.txt
+
 # Content keys of every stage of both releases, to show that a change leaves their stages as they are
 .PHONY: stage_keys
 stage_keys:
