@@ -183,6 +183,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 158,949
      - 18,903.5 (derivative, placed)
+   * - `16-releases-signed-off-and-clk-fit-trace`_
+     - 2cc544f (make signoff); 035c5f7 (trace)
+     - make signoff on both releases (SIGNOFF PASS for both), the 1.1 ECO finished from run 15's routing; clk_fit insertion of 1.1 traced
+     - +5.3 (func and capture at SS, sign-off, both)
+     - 0
+     - +5.1 (every mode at FF, sign-off, both)
+     - 0
+     - 0 router violations
+     - 134,527 (1.0), 134,617 (1.1)
+     - 16,900.7 (1.0), 16,909.1 (1.1), sign-off
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -198,3 +208,4 @@ standard-cell area without macros, taps or fill.
 .. _13-routed-budgets-and-threshold-eco: 13-routed-budgets-and-threshold-eco.rst
 .. _14-saturating-counter-eco: 14-saturating-counter-eco.rst
 .. _15-five-lane-first-pass: 15-five-lane-first-pass.rst
+.. _16-releases-signed-off-and-clk-fit-trace: 16-releases-signed-off-and-clk-fit-trace.rst

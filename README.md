@@ -21,25 +21,26 @@ The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.
 the same drawing of 1.0 (run 13, drawn again byte for byte from run 15's rebuild), and
 [doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 15). The fast clock trees of run 13,
 one colour for each level from the controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png)
-and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees as they are.
+and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees' cells and
+wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_fit sink (run 16).
 
 ## Releases
 
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
-| 1.1 | defe70b | 14 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
-| 1.0 | 1504402 | 13, rebuilt in runs 14 and 15 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+| 1.1 | defe70b | 14, rebuilt in run 16 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
+| 1.0 | 1504402 | 13, rebuilt in runs 14, 15 and 16 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
 | five-lane derivative | in progress | 15 | first full pass (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
-come from runs 13 and 14. Run 15 ([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst))
-rebuilt 1.0 from an empty build in a clean clone of commit 09f48a7, whose Makefile pins each release's
-thread count, with a plain `make signoff`. It repeated run 13 exactly: the same clock targets, and the
-20 recorded sign-off figures wrote runs/signoff.csv without a change. That sign-off failed only its lock
-check, because 09f48a7 predates the copy of the derivative's locked limits; every other check and every
-own check passed. The 1.1 part of the same make was killed by the kernel for want of memory during its
-ECO routing, while the derivative routed beside it, and a second try at f965344 was stopped for time
-before its sign-off, so run 15 has no 1.1 sign-off of its own. Release 1.1 stands on run 14.
+come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
+([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst)) rebuilt 1.0 from an empty build
+in a clean clone of commit 09f48a7, whose Makefile pins each release's thread count, with a plain `make
+signoff`, and repeated run 13 exactly; its 1.1 part ran out of memory beside the derivative's routing.
+Run 16 ([runs/16-releases-signed-off-and-clk-fit-trace.rst](runs/16-releases-signed-off-and-clk-fit-trace.rst))
+ran `make signoff` at 2cc544f alone on the machine, on run 15's build folder, whose stage keys equal
+that commit's: it finished the 1.1 ECO from run 15's routing, and both releases gave SIGNOFF PASS with
+every own check passed. Both sign-off runs rewrote their 20 rows of runs/signoff.csv without a change.
 [signoff/pending](signoff/pending) lists what the derivative still misses.
 
 ## Targets and results
@@ -68,10 +69,13 @@ before its sign-off, so run 15 has no 1.1 sign-off of its own. Release 1.1 stand
 | ECO: cells added | at most 180 | | 90 | sign-off frozen |
 | ECO: cells removed | 0 | | 0 | sign-off frozen |
 | ECO: nets rerouted | at most 430 | | 233 | sign-off frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, run 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, runs 14 and 16 |
 
-The 1.0 column of the own checks repeats run 13's figures, which run 14 measured again on the same
-database. Power and IR figures rest on the macros' typical-only views and the stated macro power, so
+The 1.0 column of the own checks repeats run 13's figures, which runs 14 and 16 measured again on the
+same database, and run 16 measured the 1.1 column again on a rebuilt 1.1 database. clk_fit insertion is
+2.0 ps longer in 1.1 at every clk_fit sink, with the same skew: the clk_fit trunk keeps its route, but
+the ECO's new nets beside it in the bank control area add 1.08 fF of coupling (run 16, `make
+clock_trace_1_1`). Power and IR figures rest on the macros' typical-only views and the stated macro power, so
 they are estimates. The ECO limits are twice the plan's estimates (specification, "Engineering
 changes"). The frozen check compares cells with signal pins, so the 376 fill cells that the ECO took
 out beside the new cells, and the fill that it put in the gaps, are not in its figures.
@@ -147,11 +151,17 @@ Closed in run 15: the derivative's plan, review (design review, rows D1 to D8), 
 GDS and hand-off views; the pinned thread counts (1.0 at twelve, the 1.1 ECO at eight), with the 1.0
 rebuild from an empty build equal to run 13.
 
+Closed in run 16: both releases signed off by `make signoff` at the current commit (2cc544f), with the
+1.0 lock check passing; the review finding on 1.1's clk_fit insertion (276.2 against 274.1 ps), traced
+to the ECO's coupling onto the clk_fit trunk, with the answer to whether the ECO should have avoided it
+in the run record.
+
 Open for the derivative:
 
 - Its one failing sign-off check, `rtl`: 44 of 14,419 registers' next states differ from the RTL, all
-  through 10 solver registers of the RTL without a partner in the synthesized netlist. The cause is not
-  analysed yet; the row is in [signoff/pending](signoff/pending).
+  through 10 register bits of the RTL without a partner in the synthesized netlist. Synthesis merges
+  the same ten bits in the 1.0 netlist, where the check matches them and passes (run 16); why it does
+  not at five lanes is not found. The row is in [signoff/pending](signoff/pending).
 - clk_spec's insertion of 340.3 ps leaves 9.7 ps to the 350 ps limit, because the repair after the tree
   buffers the clock port's net (run 15, "Clock trees").
 - The die-area goal joins the derivative's locked limits once its outline is frozen (design review, D4).
@@ -164,10 +174,8 @@ Open for the derivative:
 
 Open for the releases:
 
-- Run 15 has no 1.1 database or sign-off of its own (memory, then time), and the clk_fit insertion of
-  1.1 (276.2 ps in run 14 against 274.1 ps in 1.0) is still not traced to the wire or load that moved.
-- The 1.0 sign-off of run 15 ran at 09f48a7, before the derivative's locked limits were copied, so its
-  lock check failed; no 1.0 sign-off passed at a later commit in this run.
+- The 1.1 chain has not yet run from an empty build in a single make: run 15 ran its first two ECO
+  stages and run 16 the rest, on the same build folder and stage keys.
 
 Open, none of them a sign-off item:
 
@@ -205,6 +213,7 @@ command, which is the project's sign-off.
 | `make bench_long`, `make bench_probe`, `make eco_bench_probe` | The bench runs that are too long for the sign-off bench's time-out (runs/long-bench.rst), and the 1.1 probe runs across the counters' top |
 | `make eco_unit_cones` | Bank control synthesized alone, 1.0 and 1.1, with the cells of the counters' next-state cones |
 | `make clock_pictures` | Draws the two fast clock trees from the final database |
+| `make clock_trace_1_1` | Lines up every clk_fit sink's arrival and clock path in 1.0 and 1.1, and the trunk's coupling in both extractions |
 | `make redo_<stage>`, `make redo_eco_<stage>` | Runs a stage and every later one again |
 | `make check_floorplan` | Holds the placed database to the floorplan targets |
 
@@ -215,7 +224,9 @@ run 15. The thread counts are fixed in the Makefile, since detailed routing give
 another count: 1.0 at twelve threads, the 1.1 ECO and the derivative at eight. In run 15 the 1.0 chain
 took 2 h 46 min from synthesis to its hand-off views and 41 minutes more for its sign-off with the own
 checks; the 1.1 ECO took 45 minutes of stages in run 14, and its sign-off about 40 more; the derivative
-took about 3 h 45 min from its floorplan to its hand-off views. `make signoff` runs the 1.0 sign-off during the 1.1 ECO.
+took about 3 h 45 min from its floorplan to its hand-off views. `make signoff` runs the 1.0 sign-off during the 1.1 ECO;
+in run 16, with the 1.0 database and the ECO's routing already built, it took 66 minutes (the ECO's
+repair to its hand-off views 33 minutes at eight threads, each sign-off about 34 minutes).
 The derivative has its own target, `make signoff_l5`, because its detailed routing and the ECO's do
 not fit in 48 GB together with the sign-off runs (run 15).
 
