@@ -43,7 +43,7 @@ one waited for the lock until the 1.0 run had written its rows.
    make signoff took 3949 s
 
 Both ``--record`` runs rewrote their 20 rows of runs/signoff.csv, and the file did not change: setup
-+5.275 ps and hold +5.122 ps for both, 205.60 and 205.61 mW, 642,616 and 643,020 um of wire, 16,901
++5.275 ps and hold +5.122 ps for both, 205.60 and 205.61 mW, 642,616 and 643,023 um of wire, 16,901
 and 16,909 um² of cells, as in runs 13 and 14. The 1.0 lock check now passes, since the derivative's
 locked limits are in the checkout.
 

@@ -193,6 +193,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 134,527 (1.0), 134,617 (1.1)
      - 16,900.7 (1.0), 16,909.1 (1.1), sign-off
+   * - `17-both-releases-from-an-empty-build`_
+     - c831c07
+     - make signoff from an empty build in a clean clone: both chains rebuilt in one make, SIGNOFF PASS for both, runs/signoff.csv unchanged
+     - +5.3 (func and capture at SS, sign-off, both)
+     - 0
+     - +5.1 (every mode at FF, sign-off, both)
+     - 0
+     - 0 router violations
+     - 134,527 (1.0), 134,617 (1.1)
+     - 16,900.7 (1.0), 16,909.1 (1.1), sign-off
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -209,3 +219,4 @@ standard-cell area without macros, taps or fill.
 .. _14-saturating-counter-eco: 14-saturating-counter-eco.rst
 .. _15-five-lane-first-pass: 15-five-lane-first-pass.rst
 .. _16-releases-signed-off-and-clk-fit-trace: 16-releases-signed-off-and-clk-fit-trace.rst
+.. _17-both-releases-from-an-empty-build: 17-both-releases-from-an-empty-build.rst

@@ -28,8 +28,8 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
-| 1.1 | defe70b | 14, rebuilt in run 16 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
-| 1.0 | 1504402 | 13, rebuilt in runs 14, 15 and 16 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+| 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
+| 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
 | five-lane derivative | in progress | 15 | first full pass (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
@@ -41,6 +41,10 @@ Run 16 ([runs/16-releases-signed-off-and-clk-fit-trace.rst](runs/16-releases-sig
 ran `make signoff` at 2cc544f alone on the machine, on run 15's build folder, whose stage keys equal
 that commit's: it finished the 1.1 ECO from run 15's routing, and both releases gave SIGNOFF PASS with
 every own check passed. Both sign-off runs rewrote their 20 rows of runs/signoff.csv without a change.
+Run 17 ([runs/17-both-releases-from-an-empty-build.rst](runs/17-both-releases-from-an-empty-build.rst))
+ran a plain `make signoff` at c831c07 in a clean clone with an empty build folder: it rebuilt both
+chains in one make in 3 h 35 min, gave SIGNOFF PASS for both with every own check passed, and left
+runs/signoff.csv unchanged.
 [signoff/pending](signoff/pending) lists what the derivative still misses.
 
 ## Targets and results
@@ -69,10 +73,11 @@ every own check passed. Both sign-off runs rewrote their 20 rows of runs/signoff
 | ECO: cells added | at most 180 | | 90 | sign-off frozen |
 | ECO: cells removed | 0 | | 0 | sign-off frozen |
 | ECO: nets rerouted | at most 430 | | 233 | sign-off frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, runs 14 and 16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | make signoff, runs 14, 16 and 17 |
 
 The 1.0 column of the own checks repeats run 13's figures, which runs 14 and 16 measured again on the
-same database, and run 16 measured the 1.1 column again on a rebuilt 1.1 database. clk_fit insertion is
+same database, and run 16 measured the 1.1 column again on a rebuilt 1.1 database. Run 17 measured
+both columns again, to the last digit, on databases rebuilt from an empty build. clk_fit insertion is
 2.0 ps longer in 1.1 at every clk_fit sink, with the same skew: the clk_fit trunk keeps its route, but
 the ECO's new nets beside it in the bank control area add 1.08 fF of coupling (run 16, `make
 clock_trace_1_1`). Power and IR figures rest on the macros' typical-only views and the stated macro power, so
@@ -151,10 +156,13 @@ Closed in run 15: the derivative's plan, review (design review, rows D1 to D8), 
 GDS and hand-off views; the pinned thread counts (1.0 at twelve, the 1.1 ECO at eight), with the 1.0
 rebuild from an empty build equal to run 13.
 
-Closed in run 16: both releases signed off by `make signoff` at the current commit (2cc544f), with the
+Closed in run 16: both releases signed off by `make signoff` at 2cc544f, with the
 1.0 lock check passing; the review finding on 1.1's clk_fit insertion (276.2 against 274.1 ps), traced
 to the ECO's coupling onto the clk_fit trunk, with the answer to whether the ECO should have avoided it
 in the run record.
+
+Closed in run 17: both chains rebuilt from an empty build in a single `make signoff` at c831c07,
+with both releases' figures and recorded rows repeated.
 
 Open for the derivative:
 
@@ -171,11 +179,6 @@ Open for the derivative:
   sees it (`make l5_bench_probe_gate_fails`).
 - `make ci` runs the derivative's bench, mutants and coverage and its flow through scan stitching; it
   leaves out routing, the derivative's sign-off and its own checks, as it does for 1.0.
-
-Open for the releases:
-
-- The 1.1 chain has not yet run from an empty build in a single make: run 15 ran its first two ECO
-  stages and run 16 the rest, on the same build folder and stage keys.
 
 Open, none of them a sign-off item:
 
@@ -219,14 +222,13 @@ command, which is the project's sign-off.
 
 Each stage saves its checkpoint in `build/flow/results/` (1.1: `build/eco/results/`, the derivative:
 `build/l5/results/`) and is redone only when the content of its inputs changes. `.ci/run` installs what
-CI needs and calls `make ci`, which took 69 minutes on a clean clone at 9145326 beside the layout runs of
-run 15. The thread counts are fixed in the Makefile, since detailed routing gives another result at
-another count: 1.0 at twelve threads, the 1.1 ECO and the derivative at eight. In run 15 the 1.0 chain
-took 2 h 46 min from synthesis to its hand-off views and 41 minutes more for its sign-off with the own
-checks; the 1.1 ECO took 45 minutes of stages in run 14, and its sign-off about 40 more; the derivative
-took about 3 h 45 min from its floorplan to its hand-off views. `make signoff` runs the 1.0 sign-off during the 1.1 ECO;
-in run 16, with the 1.0 database and the ECO's routing already built, it took 66 minutes (the ECO's
-repair to its hand-off views 33 minutes at eight threads, each sign-off about 34 minutes).
+CI needs and calls `make ci`, which took 47 minutes on a clean clone at c831c07 beside the first part of
+run 17. The thread counts are fixed in the Makefile, since detailed routing gives another result at
+another count: 1.0 at twelve threads, the 1.1 ECO and the derivative at eight. In run 17, from an empty
+build, the 1.0 chain took 2 h 17 min of stages from synthesis to its hand-off views, the 1.1 ECO 54
+minutes, and the sign-offs with their own checks 37 minutes (1.0, run during the ECO) and 33 minutes
+(1.1): `make signoff` took 3 h 35 min in all. The derivative took about 3 h 45 min from its floorplan to
+its hand-off views in run 15, and its sign-off 3 h 12 min.
 The derivative has its own target, `make signoff_l5`, because its detailed routing and the ECO's do
 not fit in 48 GB together with the sign-off runs (run 15).
 
