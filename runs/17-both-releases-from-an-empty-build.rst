@@ -97,6 +97,25 @@ gave ``--early`` runs with placement, constrained, sdc and exceptions passed; th
 passed both placed databases (8 of 8) and failed both spoiled copies (5 passed, 3 failed), as it must.
 The lock check was not applicable there, as in every clean clone without the locked limits beside it.
 
+The derivative's rtl miss: what this run adds
+---------------------------------------------
+
+The derivative's ``rtl`` check (run 15) left ten RTL register bits without a partner. Two things were
+read here, without running that check again:
+
+- The synthesized netlists of the CI run above (1.0 in ``build/ci``, the derivative in ``build/l5``)
+  have the same flops for the ten bits' registers but one: ``u_solver.regressor`` keeps bits 17 to 25
+  and 28 in 1.0, and 17 to 26 and 28 in the derivative, whose bin index within an overlap reaches 79
+  and so sets one more exponent bit. ``weight_value`` (12 to 26, 28), ``log_gain_value`` (8 to 26, 28
+  to 31), ``unwrapped_ring[0]`` (0 to 22), ``u_linear.divisor`` (0 to 30) and the FIFO's
+  ``write_binary`` and ``read_binary`` (0 to 4) are the same in both, and ``phase_next`` has no flop of
+  its own in either.
+- In this run's 1.0 ``rtl`` check, points.txt lists 583 undecided registers, every one in the lanes'
+  product pipelines (``u_products``); none is in the solver, the converter or the FIFO. So at four
+  lanes the check decides every one of those bits, and at five it leaves ten of them unmatched with
+  the same flops missing. The cause is still not found; the derivative's check folder of run 15 is
+  not kept, and the check takes 2 h 39 min on the derivative (run 15), so it was not run again here.
+
 What was not run
 ----------------
 
