@@ -28,8 +28,8 @@ Seconds per stage, from the stage logs:
                                                                                  sum 3,243 s (54 min)
 
 The 1.0 chain ended with its hand-off views at 01:37; the ECO began at 01:27, after the 1.0 final
-database, and ended at 02:21. The 1.0 sign-off ran from 01:37 to 02:13 (2,241 s) and the 1.1 sign-off
-from 02:21 to 02:54 (1,961 s). The ECO's detailed routing ended with 0 router violations in 1,304 s,
+database, and ended at 02:21. The 1.0 sign-off took 2,241 s and wrote its report at 02:13; the 1.1
+sign-off took 1,961 s and wrote its report at 02:54. The own checks ran beside each sign-off. The ECO's detailed routing ended with 0 router violations in 1,304 s,
 and its repair found nothing under its margins ("No setup violations found", "No hold violations
 found"), as in runs 14 and 16.
 

@@ -226,8 +226,8 @@ CI needs and calls `make ci`, which took 47 minutes on a clean clone at c831c07 
 run 17. The thread counts are fixed in the Makefile, since detailed routing gives another result at
 another count: 1.0 at twelve threads, the 1.1 ECO and the derivative at eight. In run 17, from an empty
 build, the 1.0 chain took 2 h 17 min of stages from synthesis to its hand-off views, the 1.1 ECO 54
-minutes, and the sign-offs with their own checks 37 minutes (1.0, run during the ECO) and 33 minutes
-(1.1): `make signoff` took 3 h 35 min in all. The derivative took about 3 h 45 min from its floorplan to
+minutes, and the sign-offs 37 minutes (1.0, run during the ECO) and 33 minutes (1.1), with the
+own checks beside them: `make signoff` took 3 h 35 min in all. The derivative took about 3 h 45 min from its floorplan to
 its hand-off views in run 15, and its sign-off 3 h 12 min.
 The derivative has its own target, `make signoff_l5`, because its detailed routing and the ECO's do
 not fit in 48 GB together with the sign-off runs (run 15).
