@@ -393,14 +393,16 @@ cases come from OpenSTA on the synthesized netlists at SS without wires.
      - minor
      - The derivative's limits have no die-area goal yet, so nothing in sign-off stops the outline
        from growing.
-     - The area (die 45,388 um²) joins the limits when the derivative's outline is frozen into them.
-     - Open until then.
+     - The locked limits hold the goal ``die_area_um2`` at most 45,400 um², from the outline that the
+       specification derives (die 45,388 um²).
+     - The derivative's sign-off goals check.
    * - D5
      - minor
      - The cell ceiling of the derivative's limits is 290,000, while twice the estimate of 144,000 is
        288,000.
-     - None in the design. The placed derivative has 153,658 cells, so the difference cannot bind.
-     - Open; the limit is the specification's.
+     - The locked ceiling is 288,388 cells, twice the first synthesis's 144,194, by the rule that set
+       1.0's ceiling.
+     - The derivative's sign-off size check.
    * - D6
      - note
      - The level rows of the insertion budget ("Clock trees") are exceeded at LANES 5 by the longer

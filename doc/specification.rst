@@ -436,8 +436,8 @@ group, register and limit of this specification holds, with the port widths that
 derivative is a new layout on its own outline, not an ECO. Its RTL is the 1.1 RTL with
 ``LANES_DEFAULT`` set to 5 (``l5/lanes.patch`` after the 1.1 patches, in ``build/l5/src`` after ``make
 l5_source``), and ``make l5_<stage>`` runs the flow scripts on it with the outline below. Its sign-off
-limits are those of 1.0 with a ceiling of 290,000 cells, twice an estimate of 144,000, and an outline
-goal of 1.4 to 1.6 in height over width.
+limits are those of 1.0 with a ceiling of 288,388 cells, twice its first synthesis's 144,194 cells, a
+die area of at most 45,400 um², and an outline of 1.4 to 1.6 in height over width.
 
 Ports and pins
 ~~~~~~~~~~~~~~
@@ -563,8 +563,8 @@ frames at LANES 4).
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The derivative's first synthesis (``make l5_synth``) holds 144,194 standard cells and 21 macros. That
-is within 0.2% of the estimate of 144,000 behind the cell ceiling, so the estimate stands. The 1.1
+The derivative's first synthesis (``make l5_synth``) holds 144,194 standard cells and 21 macros, and
+the cell ceiling is twice that figure, as at LANES 4. The 1.1
 synthesis at LANES 4 (``make eco_synth``) gives 125,867 cells and 14,856.2 um² of cells, within 5 um² of
 the frozen 1.0 synthesis, so the fifth lane with its four macros adds 18,327 cells. From synthesis to the
 routed layout 1.0 grew from about 126,000 cells to 134,527 (run 13), and the same growth gives the
@@ -611,7 +611,8 @@ side.
    Die     174.744     259.740      45,388        1.486
    ======  ==========  ===========  ============  =================  ===========
 
-The die is 16% larger than the 1.0 die (39,208 um²), and its aspect lies within the goal of 1.4 to 1.6.
+The die is 16% larger than the 1.0 die (39,208 um²). Its area is the derivative's die-area limit,
+rounded up to 45,400 um², and its aspect lies within the goal of 1.4 to 1.6.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,9 +4,9 @@ kind = "block"
 kit = "asap7"
 
 # Planned size, as a ceiling at twice the estimate. The estimate of 50,000 placed cells was
-# corrected at LANES 4 to the first synthesis's 126,000 cells; a fifth lane with its four macros
-# adds about 18,000, so the estimate at LANES 5 is 144,000.
-cells = 290000
+# corrected at LANES 4 to the first synthesis's 126,000 cells; at LANES 5 the estimate is the
+# first synthesis's 144,194 cells.
+cells = 288388
 
 [limits]
 ir_drop_pct = 2
@@ -81,7 +81,13 @@ load_ff = 10
 figure = "bench_bins_per_cycle"
 min = 5.0
 
-# Outline: long edges west and east at about 3:2. Its area joins at the derivative's freeze.
+# Outline: 52% starting utilization of the first synthesis at LANES 5, 16,900.8 um2 of cells and
+# 5,720.1 um2 of macros (core 170.424 x 255.420 um, die 174.744 x 259.740 um, 45,388 um2),
+# long edges west and east at about 3:2.
+[[goal]]
+figure = "die_area_um2"
+max = 45400
+
 [[goal]]
 figure = "outline_aspect"
 value = "die_height_um / die_width_um"
