@@ -228,9 +228,13 @@ handoff_views = for mode in func shift capture; do for corner in ss ff; do \
 $(call stamp,handoff): | $(call stamp,views)
 	$(call run_stage,handoff,$(call handoff_views,$(HANDOFF)))
 
+# The manifest lists the stages that the views are built from. The placement report and picture are
+# not among them, and the release targets do not build them.
+HANDOFF_STAGES := $(filter-out report picture,$(STAGES)) $(BACK_END_STAGES) handoff
+
 handoff: $(call stamp,handoff)
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF) --stamps $(STAMPS) \
-	  $(foreach stage,$(STAGES) $(BACK_END_STAGES) handoff,--key $(stage)=$(KEY_$(stage)))
+	  $(foreach stage,$(HANDOFF_STAGES),--key $(stage)=$(KEY_$(stage)))
 
 # simulation checks of the project's own: four-state reset, clock controller capture, scan shift
 include scripts/checks.mk
