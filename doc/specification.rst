@@ -435,7 +435,8 @@ four 128x64 accumulator macros in each lane, as in 1.0, and the FIFO macro. Ever
 group, register and limit of this specification holds, with the port widths that ``LANES`` sets. The
 derivative is a new layout on its own outline, not an ECO. Its RTL is the 1.1 RTL with
 ``LANES_DEFAULT`` set to 5 (``l5/lanes.patch`` after the 1.1 patches, in ``build/l5/src`` after ``make
-l5_source``), and ``make l5_<stage>`` runs the flow scripts on it with the outline below. Its sign-off
+l5_source``), and ``make l5_<stage>`` runs the flow scripts on it with the outline below and with the
+derivative's flow patches in ``l5/flow/`` (section "Flow of the derivative"). Its sign-off
 limits are those of 1.0 with a ceiling of 288,388 cells, twice its first synthesis's 144,194 cells, a
 die area of at most 45,400 um², and an outline of 1.4 to 1.6 in height over width.
 
@@ -641,6 +642,39 @@ The channels are sized from the lane's own cells at 60% density over the strip h
 strip gives wider channels, and the lane block ends about 9 um further east. The converter, the FIFO
 macro, the solver and the trims keep the east part of the die, and the strip east of the FIFO is about
 5 um wider than in 1.0.
+
+Flow of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs the 1.0 flow scripts from a copy, and four patches in ``l5/flow/`` change that
+copy. Releases 1.0 and 1.1 run the scripts as they are, so their stage keys and results do not move.
+
+.. table:: Flow patches of the derivative
+
+   ======================  ==============================================================================
+   Patch                   Change and reason
+   ======================  ==============================================================================
+   ``synth.patch``         Synthesis keeps a flop for every register bit of the RTL that something reads.
+                           ``wreduce`` is kept off the flops, and the bit flops carry ``keep`` through the
+                           last ``opt_merge``, so no bit is dropped as a sign extension of the bit below it
+                           or merged with a flop of the same input. The rtl proof then pairs every register
+                           by name. The netlist has ten flops more than without the patch, one for each
+                           bit that run 15's rtl check could not pair.
+   ``cts.patch``           A clock gate whose registers land more than 15 ps from the mean of its branch
+                           is balanced on the placement estimate: it stays, moves one level up or down, or,
+                           if early, goes behind a delay buffer of one of three sizes, whichever lands its
+                           registers nearest the mean. A tap level takes about 70 ps, so moving a gate
+                           30 to 50 ps early down one level made it as late as it had been early.
+   ``cts_repair.patch``    Every buffer that the setup repair puts on a clock net, from a clock port through
+                           the controllers, gates and tree buffers to the register and macro clock pins,
+                           is taken out again before the hold repair. The repair had put the clock port's
+                           buffer behind a new buffer, with the mode mux, which made every clk_spec sink
+                           23 ps later.
+   ``eco_vt.patch``        The threshold swaps after the routed ECO find a path's cells by their escaped
+                           names. The timer gives names with bare brackets, which the database keeps
+                           escaped, so no cell inside a lane (``gen_lane[N]``) could be swapped, and a lane
+                           path under the setup or hold margin stayed there.
+   ======================  ==============================================================================
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2,8 +2,9 @@
 #
 # The derivative is the 1.1 function at LANES 5 on its own outline. Its sources are a copy under
 # build/l5/src with the 1.1 patches and the patches in l5/ applied. Its flow runs the 1.0 scripts from
-# a copy under build/l5/flow whose settings end with l5/settings.tcl, and the checks from a copy under
-# build/l5/scripts, which reads those settings. The 1.0 scripts and their stage keys stay as they are.
+# a copy under build/l5/flow with the patches in l5/flow/ applied and with settings that end with
+# l5/settings.tcl, and the checks from a copy under build/l5/scripts, which reads those settings. The
+# 1.0 scripts and their stage keys stay as they are.
 
 L5_BUILD := build/l5
 L5_SRC := $(L5_BUILD)/src
@@ -14,9 +15,10 @@ L5_LANES := 5
 L5_THREADS := 8
 L5_PATCHES := $(ECO_PATCHES) $(sort $(wildcard l5/*.patch))
 L5_SETTINGS := l5/settings.tcl
+L5_FLOW_PATCHES := $(sort $(wildcard l5/flow/*.patch))
 
 KEY_l5_source := $(call key,$(BASE_FILES) $(L5_PATCHES),l5 source)
-KEY_l5_scripts := $(call key,$(sort $(filter-out flow/cells,$(wildcard flow/*)) $(wildcard flow/cells/* scripts/*)) $(L5_SETTINGS),l5 flow and scripts)
+KEY_l5_scripts := $(call key,$(sort $(filter-out flow/cells,$(wildcard flow/*)) $(wildcard flow/cells/* scripts/*)) $(L5_SETTINGS) $(L5_FLOW_PATCHES),l5 flow and scripts)
 l5_stamp = $(L5_STAMPS)/$(1).$(KEY_l5_$(1))
 
 # the base make, run on the derivative's sources, scripts and build folder
@@ -43,12 +45,17 @@ $(call l5_stamp,source):
 	@rm -f $(L5_STAMPS)/source.*
 	@touch $@
 
-# Copy the flow and check scripts and append the derivative's settings to the copy of flow/settings.tcl.
+# Copy the flow and check scripts, apply the derivative's flow patches and append its settings to the
+# copy of flow/settings.tcl.
 $(call l5_stamp,scripts):
 	@echo "== l5 flow and scripts"
 	@rm -rf $(L5_FLOW) $(L5_SCRIPTS) && mkdir -p $(L5_FLOW) $(L5_SCRIPTS) $(L5_STAMPS)
 	@cp -r flow/. $(L5_FLOW)/
 	@cp -r scripts/. $(L5_SCRIPTS)/
+	@for patch in $(L5_FLOW_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -s -p1 -d $(L5_FLOW) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
 	@{ echo; cat $(L5_SETTINGS); } >> $(L5_FLOW)/settings.tcl
 	@rm -f $(L5_STAMPS)/scripts.*
 	@touch $@
