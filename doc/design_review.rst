@@ -430,3 +430,80 @@ converter's lane fetch and issue addresses (199 ps or more of slack before wires
 LANES 5, the fit time, the FIFO rates, the root-gate enable and reset reach over the taller die, the
 power estimate, the scan chains and the sign-off configuration. Not checked by the review: any layout
 stage, congestion, hold at FF and static drop.
+
+Five-lane derivative, first pass
+--------------------------------
+
+The derivative's first full pass (run 15) was read for what its sign-off failed or passed only
+narrowly. Each finding was traced to its cause in run 18, on the derivative's databases and in yosys
+sessions that stop after every pass of synthesis. The fixes are patches to the derivative's copy of the
+flow (specification, section "Flow of the derivative"), so the 1.0 and 1.1 scripts and stage keys stay
+as they are.
+
+.. list-table:: Findings on the derivative's first pass
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - Ten RTL register bits had no partner in the final netlist (``u_solver.regressor[27]`` and
+       ``[29]``, ``weight_value[27]`` and ``[29]``, ``log_gain_value[27]``, ``unwrapped_ring[0][23]``,
+       ``phase_next[31]``, the FIFO's ``write_binary[5]`` and ``read_binary[5]``, and
+       ``u_linear.divisor[31]``), and 44 of 14,419 registers differed through them, so rtl failed.
+       ``opt_merge`` at the end of synth's fine step merges nine of them into flops with the same
+       input nets, and ``wreduce`` drops the divisor's sign as a copy of bit 30. Each is equal to the
+       kept bit in the logic for every input. The same merged netlist passes rtl at five lanes on its
+       stitched, repaired and globally routed databases, so the lane count does not decide it.
+     - The derivative's synthesis keeps a flop for every register bit that something reads
+       (``synth.patch``): the ten bits, and nothing else, gain flops, and the proof pairs every
+       register by name.
+     - Run 18: the synthesized netlist has the ten flops and no flop without a reader, and rtl passes
+       on the development pass's final database (1,204 s), so its pending row is removed.
+   * - H2
+     - serious
+     - clk_spec insertion was 340.3 ps against the plan's 318 ps, and skew 65.0 ps. The setup repair
+       after the tree put the clock port's buffer behind a new BUFx2, with the mode mux (+23.3 ps).
+       1.0 has the same repair buffers on both fast port nets, which left its mode muxes on the port
+       buffers by the order of the loads. The ends of the skew were clock gates that the tree script
+       left a level off (a tap level takes about 70 ps), lane 4's macros on taps up to 52 um away, and,
+       once routed, the lane input flags of lanes 0 and 1 on the free branch's one tap.
+     - The repair's buffers on clock nets are taken out before the hold repair (``cts_repair.patch``).
+       Clock gates far from their branch's mean are balanced by trial, with delay buffers for early
+       ones (``cts.patch``). Taps of their own for late macros, and for parts of the free branch, made
+       other sinks later or earlier and were dropped.
+     - Run 18, after the tree's repair on the final synthesis: clk_spec 252.7 to 306.3 ps (53.6 ps of
+       skew), against 338.2 ps and 66.5 ps in run 15. The routed figures belong to the release build,
+       where the free branch's flags are the sinks to watch.
+   * - H3
+     - minor
+     - The routed ECO ended with 3 hold paths under its 3.0 ps margin and made no cell slower, and the
+       derivative signed off at +0.908 ps of hold. The swap stage looks up a path's cells by the
+       timer's names, whose brackets the database keeps escaped, so no cell inside a lane is found.
+       The development pass of run 18 met the same limit on setup (−3.2 ps on two lane-1 product
+       paths, no cell made faster in the last round).
+     - The stage escapes the brackets before the lookup (``eco_vt.patch``). 1.0's stage has the same
+       limit; its ECO needed only cells outside the lanes.
+     - Run 18, the stage run again on the development pass's routed ECO: setup +5.0 ps at SS and hold
+       +5.0 ps at FF in every mode, 184 cells made faster.
+   * - H4
+     - minor
+     - The global placer put the converter south of mid-height (centre at 77 to 81 um of 255 um), not
+       at mid-height facing the FIFO macro as the floorplan rules say. A fence region for the
+       converter stopped the placer (GPL-0305) with the region's utilization read as negative.
+     - The derivative's rule follows the placement: the converter sits between bank control and the
+       FIFO macro, with its FIFO-side registers facing the macro. The writes into the FIFO keep their
+       12 um and +500 ps, and the lane reads, the tightest group, hold +22.8 ps.
+     - Run 18, ``scripts/converter_paths.tcl`` on the routed development pass and on 1.0 (table in
+       the specification, "Floorplan of the derivative").
+   * - H5
+     - minor
+     - ``make signoff`` does not build the 1.0 ``report`` and ``picture`` stages, so the 1.0 hand-off
+       manifest read "22 of 24 equal this checkout's".
+     - The manifest lists only the stages that the hand-off views are built from. The placement report
+       and picture are not among them, and no release target builds them.
+     - The 1.0 manifest written again on run 17's build: "22 of 22 equal this checkout's".

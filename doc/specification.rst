@@ -643,6 +643,29 @@ strip gives wider channels, and the lane block ends about 9 um further east. The
 macro, the solver and the trims keep the east part of the die, and the strip east of the FIFO is about
 5 um wider than in 1.0.
 
+One rule of "Floorplan" differs. The converter is not held at mid-height: it sits east of the lanes
+where the global placer puts it, between bank control and the FIFO macro, and only its FIFO-side
+registers face the macro. The placer puts the solver, the larger unit and the FIFO's reader, around
+the macro, and the converter south of it. Its paths were measured on the derivative's routed layout of run 18
+(``scripts/converter_paths.tcl``, worst setup slack at SS and mean distance from start to end):
+
+.. table:: Converter paths, run 18 against 1.0 (run 13's layout)
+
+   =========================  ======================  ======================
+   Paths                      1.0, converter at       Derivative, converter
+                              mid-height              south of mid-height
+   =========================  ======================  ======================
+   Lanes to converter         +52.2 ps, 80.9 um       +22.8 ps, 69.8 um
+   Converter to FIFO          +458.5 ps, 12.3 um      +500.2 ps, 12.2 um
+   FIFO to converter          +216.0 ps, 35.6 um      +160.7 ps, 37.8 um
+   Bank control to converter  +374.7 ps, 68.2 um      +432.2 ps, 64.4 um
+   FIFO to solver             +63.8 ps, 25.4 um       +44.9 ps, 35.2 um
+   =========================  ======================  ======================
+
+The writes into the FIFO keep their length, and every group meets. A fence region that held the
+converter in its planned column during global placement stopped the placer (GPL-0305, a diverged step
+length), so the rule follows the placement and not the reverse.
+
 Flow of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 

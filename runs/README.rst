@@ -203,6 +203,16 @@ standard-cell area without macros, taps or fill.
      - 0 router violations
      - 134,527 (1.0), 134,617 (1.1)
      - 16,900.7 (1.0), 16,909.1 (1.1), sign-off
+   * - `18-five-lane-causes`_
+     - 0027c76 (flow patches), development pass from 93b8188 with the first synthesis patch
+     - derivative development pass to its hand-off views and sign-off (no --record); stage experiments; rtl checks on run 15's synthesis
+     - −3.2 (clk_spec, sign-off at SS); +5.0 after the swap stage's fix (flow extraction)
+     - −3.7 (sign-off, 2 endpoints)
+     - +5.0 (flow extraction, FF)
+     - 0
+     - the 27 grid-via warnings of 1.0; drc pass
+     - 159,162
+     - not measured
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -220,3 +230,4 @@ standard-cell area without macros, taps or fill.
 .. _15-five-lane-first-pass: 15-five-lane-first-pass.rst
 .. _16-releases-signed-off-and-clk-fit-trace: 16-releases-signed-off-and-clk-fit-trace.rst
 .. _17-both-releases-from-an-empty-build: 17-both-releases-from-an-empty-build.rst
+.. _18-five-lane-causes: 18-five-lane-causes.rst

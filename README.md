@@ -30,7 +30,7 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 |---|---|---|---|---|
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
-| five-lane derivative | in progress | 15 | first full pass (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
+| five-lane derivative | in progress | 15, 18 | first full pass; causes of its misses fixed in the flow (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
@@ -45,7 +45,11 @@ Run 17 ([runs/17-both-releases-from-an-empty-build.rst](runs/17-both-releases-fr
 ran a plain `make signoff` at c831c07 in a clean clone with an empty build folder: it rebuilt both
 chains in one make in 3 h 35 min, gave SIGNOFF PASS for both with every own check passed, and left
 runs/signoff.csv unchanged.
-[signoff/pending](signoff/pending) lists what the derivative still misses.
+Run 18 ([runs/18-five-lane-causes.rst](runs/18-five-lane-causes.rst)) traced the derivative's misses of
+run 15 to their causes and fixed them in patches to the derivative's copy of the flow (commit 0027c76),
+with a development pass of the derivative to its hand-off views; its release build is still to run.
+No sign-off check has a pending row: the derivative's rtl check passes on the development pass's final
+database, and its row is gone.
 
 ## Targets and results
 
@@ -90,10 +94,12 @@ out beside the new cells, and the fill that it put in the gaps, are not in its f
 The derivative is the 1.1 function at `LANES` 5 on its own outline: a 640-bin frame, 80 bins per
 overlap, 20 accumulator macros and the FIFO macro (specification, section "Five-lane derivative"). Its
 sources are a copy under `build/l5/src` with the 1.1 patches and `l5/*.patch`, and its flow runs the 1.0
-scripts from a copy whose settings end with `l5/settings.tcl`, so the 1.0 and 1.1 stage keys do not
-change (`make stage_keys`). Run 15 took it through a first full pass at eight threads (layout at commit
-900d2ef, benches at 4edfebb, sign-off rows recorded in 196ec56); closure and a
-release follow.
+scripts from a copy with the patches in `l5/flow/` applied and settings that end with `l5/settings.tcl`,
+so the 1.0 and 1.1 stage keys do not change (`make stage_keys`). Run 15 took it through a first full
+pass at eight threads (layout at commit 900d2ef, benches at 4edfebb, sign-off rows recorded in 196ec56).
+Run 18 found the causes of that pass's misses, design review rows H1 to H5, and fixed them in the flow
+patches of commit 0027c76 (specification, section "Flow of the derivative"). The release build, `make
+signoff_l5` from a clean clone, follows. The figures below are run 15's.
 
 ![Final placement of the five-lane derivative (run 15) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
 
@@ -115,8 +121,9 @@ release follow.
 | Idle-to-full power, hand-off SDC | 15%, no error | pass, pass | make power_ratio, check_handoff_sdc |
 
 clk_spec's insertion is 340.3 ps against a plan of about 318 ps: the timing repair after the tree
-buffers the clock port's net and put the mode mux behind the new buffer (23.3 ps). The fix changes a 1.0
-script's result too, so it is left to the closing work with the 1.0 database rebuilt and compared.
+buffered the clock port's net and put the mode mux behind the new buffer (23.3 ps). In run 18 the
+derivative's repair takes such buffers off the clock nets again, and with its clock gates balanced
+clk_spec read 252.7 to 306.3 ps after the tree's repair (53.6 ps of skew, placement estimate).
 
 ## Sign-off of run 14
 
@@ -164,17 +171,28 @@ in the run record.
 Closed in run 17: both chains rebuilt from an empty build in a single `make signoff` at c831c07,
 with both releases' figures and recorded rows repeated.
 
+Closed in run 18: the causes of the derivative's misses of run 15 (design review, H1 to H5), each with
+its fix in the derivative's flow patches or the Makefile: the ten merged register bits of the rtl miss,
+the clock port buffering and the clock gates a level off, the swap stage that could not reach lane
+cells, the converter's place (the rule now follows the placement, with its paths measured), and the
+hand-off manifest, which now lists only the stages that the release targets build ("22 of 22 equal").
+The derivative's locked limits now hold the die-area goal (45,400 um²) and a cell ceiling of 288,388,
+twice its first synthesis (D4, D5).
+
 Open for the derivative:
 
-- Its one failing sign-off check, `rtl`: 44 of 14,419 registers' next states differ from the RTL, all
-  through 10 register bits of the RTL without a partner in the synthesized netlist. Synthesis merges
-  the same ten bits in the 1.0 netlist, where the check matches them and passes (run 16); why it does
-  not at five lanes is not found. The row is in [signoff/pending](signoff/pending).
-- clk_spec's insertion of 340.3 ps leaves 9.7 ps to the 350 ps limit, because the repair after the tree
-  buffers the clock port's net (run 15, "Clock trees").
-- The die-area goal joins the derivative's locked limits once its outline is frozen (design review, D4).
-  The locked cell ceiling of 290,000 is not twice the estimate of 144,000 (288,000, D5); it cannot bind
-  at 158,949 cells.
+- Its release build: `make signoff_l5` from a clean clone, `--record`, its own checks, `--release`, its
+  hand-off views and the integration section. Every figure of the fixes was measured on the
+  development pass of run 18 or on placement estimates, not on a routed layout of the final scripts.
+- Why run 15's final database left the ten merged bits unpaired: their merged netlist passes rtl at
+  five lanes on its stitched, repaired and globally routed databases, and was not routed in detail
+  again. With a flop for each bit, rtl passes on the development pass's final database (run 18).
+- The development pass's routed clk_spec skew was 86.0 ps, over the 80 ps limit, with 1.0's clock
+  gate moves; the balanced gates of the final scripts have been measured on placement only (53.6 ps).
+  The lane input flags on the free branch's one tap are still the latest sinks there, and on the
+  development pass lane 0's flag failed the sign-off port skew item by 0.5 ps at SS (45.0 ps from the
+  port registers' mean against 44.4 ps) and 5.1 ps at FF; the free branch needs taps balanced by
+  load before the release build.
 - The mutant that holds the clk_spec root gate open survives the sign-off draw; only the probe bench
   sees it (`make l5_bench_probe_gate_fails`).
 - `make ci` runs the derivative's bench, mutants and coverage and its flow through scan stitching; it
