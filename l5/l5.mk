@@ -12,9 +12,7 @@ L5_FLOW := $(L5_BUILD)/flow
 L5_SCRIPTS := $(L5_BUILD)/scripts
 L5_STAMPS := $(L5_BUILD)/stamps
 L5_LANES := 5
-# The derivative's stages run at twelve threads, like the 1.0 chain. Detailed routing gives another
-# result at another thread count, and took about 20 GB at eight.
-L5_THREADS := 12
+L5_THREADS := 8
 L5_PATCHES := $(ECO_PATCHES) $(sort $(wildcard l5/*.patch))
 L5_SETTINGS := l5/settings.tcl
 L5_FLOW_PATCHES := $(sort $(wildcard l5/flow/*.patch))

@@ -258,7 +258,8 @@ The setup miss is the flow's own figure to the picosecond (−3.2 ps, H3), which
 closes. The port skew miss is lane 0's input flag on the free branch's one tap, 0.5 ps over its limit
 of 5% of the period at SS, and 5.1 ps over at FF; run 15 passed the same item. The gate balancing moves the
 lanes' input gates nearer the mean, but this flag's tap is the free branch's, which the final scripts
-leave as 1.0 built it, so the item is the release build's first risk. Gatesim, routing, goals and record
+leave as 1.0 built it, so the item is the release build's first risk. Both misses stand in
+signoff/pending with these figures. Gatesim, routing, goals and record
 had not ended when the record was written, and the run has no ``--record``, so runs/signoff.csv keeps
 run 15's rows. ``make targets`` on the same database:
 

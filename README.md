@@ -48,8 +48,10 @@ runs/signoff.csv unchanged.
 Run 18 ([runs/18-five-lane-causes.rst](runs/18-five-lane-causes.rst)) traced the derivative's misses of
 run 15 to their causes and fixed them in patches to the derivative's copy of the flow (commit 0027c76),
 with a development pass of the derivative to its hand-off views; its release build is still to run.
-No sign-off check has a pending row: the derivative's rtl check passes on the development pass's final
-database, and its row is gone.
+The derivative's rtl check passes on the development pass's final database, and its row is gone.
+[signoff/pending](signoff/pending) lists that pass's two other misses with their figures: setup
+(−3.2 ps, fixed in the flow and not yet signed off on a build of it) and the port skew of lane 0's
+input flag (0.5 ps over at SS).
 
 ## Targets and results
 
