@@ -79,11 +79,14 @@ l5_four_state_fails: l5_four_state_root
 	fi
 
 # Scan shift through every chain of the derivative's stitched netlist, with its own testbench, which has
-# the derivative's port widths, run in the same folder of links
+# the derivative's port widths, run in the same folder of links. A netlist given by SCAN_NETLIST (the
+# final netlist, under make signoff_l5) is named from the project's root, so it is passed on as an
+# absolute path: the check runs in the folder of links, where the relative name found no file.
 .PHONY: l5_scan_shift
 l5_scan_shift: l5_four_state_root
 	cd $(L5_FOUR_STATE_ROOT) && SCAN_DB=$(CURDIR)/$(L5_BUILD)/results/3_4_scan_stitch.odb \
 	  SCAN_REPORT=$(CURDIR)/$(L5_BUILD)/reports/scan_chains.txt CHECK_THREADS=$(CHECK_THREADS) \
+	  SCAN_NETLIST=$(if $(SCAN_NETLIST),$(abspath $(SCAN_NETLIST))) \
 	  scripts/scan_shift.sh $(CURDIR)/$(L5_CHECKS)/scan_shift
 
 # The probe run of reset_spec must fail on the derivative's RTL with the clk_spec root gate held open,
