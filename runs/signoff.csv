@@ -45,17 +45,17 @@ band_aligner_l5,bench_full_end_ns,37541.3
 band_aligner_l5,bench_full_start_ns,826.9
 band_aligner_l5,bench_idle_end_ns,58806.4
 band_aligner_l5,bench_idle_start_ns,54806.4
-band_aligner_l5,cell_area_um2,19609.3
+band_aligner_l5,cell_area_um2,19475.6
 band_aligner_l5,core_area_um2,43529.7
 band_aligner_l5,die_area_um2,45388
 band_aligner_l5,excepted_endpoints,7037
 band_aligner_l5,exceptions,51
-band_aligner_l5,hold_slack_ns,0.000908
+band_aligner_l5,hold_slack_ns,0.004718
 band_aligner_l5,max_delays_ns,12.8089
 band_aligner_l5,outline_aspect,1.4864
 band_aligner_l5,period_ns,0.8889
-band_aligner_l5,power_mw,251.642
-band_aligner_l5,setup_slack_ns,0.005075
-band_aligner_l5,synth_cells,144194
-band_aligner_l5,timed_endpoints,92027
-band_aligner_l5,wire_length_um,761790
+band_aligner_l5,power_mw,250.944
+band_aligner_l5,setup_slack_ns,0.005007
+band_aligner_l5,synth_cells,143162
+band_aligner_l5,timed_endpoints,92087
+band_aligner_l5,wire_length_um,768754
