@@ -474,11 +474,15 @@ as they are.
        once routed, the lane input flags of lanes 0 and 1 on the free branch's one tap.
      - The repair's buffers on clock nets are taken out before the hold repair (``cts_repair.patch``).
        Clock gates far from their branch's mean are balanced by trial, with delay buffers for early
-       ones (``cts.patch``). Taps of their own for late macros, and for parts of the free branch, made
-       other sinks later or earlier and were dropped.
+       ones (``cts.patch``). The free branch's one tap, which drove leaves up to 130 um away along
+       the west edge, is tried at three places with its matched buffer, and the choice whose worst
+       register lands nearest the mean is kept (``cts.patch``, run 19). Taps of their own for late
+       macros, and for parts of the free branch, made other sinks later or earlier and were dropped.
      - Run 18, after the tree's repair on the final synthesis: clk_spec 252.7 to 306.3 ps (53.6 ps of
-       skew), against 338.2 ps and 66.5 ps in run 15. The routed figures belong to the release build,
-       where the free branch's flags are the sinks to watch.
+       skew), against 338.2 ps and 66.5 ps in run 15. Run 19, the release build: clk_spec 253.8 to
+       312.5 ps (58.7 ps of skew) on the final database, against 340.3 and 65.0 ps in run 15, and the
+       worst port register 27.7 ps from the mean at SS (44.4 ps allowed), where the development pass
+       had failed at 45.0 ps.
    * - H3
      - minor
      - The routed ECO ended with 3 hold paths under its 3.0 ps margin and made no cell slower, and the
@@ -489,7 +493,9 @@ as they are.
      - The stage escapes the brackets before the lookup (``eco_vt.patch``). 1.0's stage has the same
        limit; its ECO needed only cells outside the lanes.
      - Run 18, the stage run again on the development pass's routed ECO: setup +5.0 ps at SS and hold
-       +5.0 ps at FF in every mode, 184 cells made faster.
+       +5.0 ps at FF in every mode, 184 cells made faster. Run 19, the release build: the stage made
+       184 cells faster and ended at +5.0 ps of setup and +4.8 ps of hold; sign-off reads +5.007 ps and
+       +4.718 ps.
    * - H4
      - minor
      - The global placer put the converter south of mid-height (centre at 77 to 81 um of 255 um), not
@@ -499,7 +505,8 @@ as they are.
        FIFO macro, with its FIFO-side registers facing the macro. The writes into the FIFO keep their
        12 um and +500 ps, and the lane reads, the tightest group, hold +22.8 ps.
      - Run 18, ``scripts/converter_paths.tcl`` on the routed development pass and on 1.0 (table in
-       the specification, "Floorplan of the derivative").
+       the specification, "Floorplan of the derivative"). The layout picture of the released
+       derivative (run 19) is ``doc/layout_l5.png``.
    * - H5
      - minor
      - ``make signoff`` does not build the 1.0 ``report`` and ``picture`` stages, so the 1.0 hand-off

@@ -20,6 +20,9 @@ manifest, in the same form as the 1.0 views below. The register change is descri
 description (sections "Bin lanes" and "Register map"). The figures of this guide are those of run 13
 (release 1.0). Run 14 gives release 1.1 the same worst setup and hold slack at sign-off.
 
+Release 2.0, the five-lane derivative, is a layout of its own with five bin lanes. Its views, pins,
+clocks, power and sign-off are in section "Five-lane derivative (release 2.0)".
+
 Hand-off views
 --------------
 
@@ -366,6 +369,193 @@ The placement repair builds a buffer tree on ``scan_en`` and ``test_mode``, so t
 within its limit. The timing that the trees ask of the tester is given in "Band aligner test
 integration" (section "Test enables"). The FIFO-word reset aims of the sign-off bench are timed from the
 rates, and the exact aims are observed only in the probe runs outside sign-off.
+
+Five-lane derivative (release 2.0)
+----------------------------------
+
+Release 2.0 is the 1.1 function built at ``LANES`` 5 on its own outline (specification, section
+"Five-lane derivative"). It is a new layout, not an ECO, so a figure of the sections above holds for it
+only where this section says so. The figures of this section are those of run 19 (layout built at commit 86d5f54, signed off at 3f60a36),
+from its final database after the routed ECO, whose layout passes the full sign-off command (``make
+signoff_l5``).
+
+.. table:: Release 2.0 against release 1.0
+
+   ========================  ===============================  =============================================
+   Item                      1.0                              2.0
+   ========================  ===============================  =============================================
+   Bin lanes                 4: ``bin_tvalid[3:0]``,          5: ``bin_tvalid[4:0]``, ``bin_tuser[39:0]``,
+                             ``bin_tuser[31:0]``,             ``bin_tdata[239:0]``
+                             ``bin_tdata[191:0]``
+   Frame and overlap         512 bins, 64 bins per overlap    640 bins, 80 bins per overlap, both in 128
+                                                              clk_spec cycles
+   Port bits                 726                              783
+   Macros                    16 accumulator macros and the    20 accumulator macros and the FIFO macro
+                             FIFO macro
+   Die                       162.432 x 241.38 um              174.744 x 259.74 um (45,388 um²)
+   Standard cells            134,527                          157,490 (7.9% SLVT), 57.7% utilization
+   Error counters            wrap (1.1: saturate)             saturate at 0xFFFFFFFF, as in 1.1
+   ID register               0x42414C14                       0x42414C15
+   Fit time                  10,856 clk_fit cycles            13,544 clk_fit cycles
+   Regressor scale           2^-6 per bin                     2^-7 per bin (DELAY_FIT and GAIN_SLOPE_FIT)
+   ========================  ===============================  =============================================
+
+The register map, the APB port, the resets, the trim bus, the modes, the port budgets and the test
+protocol are those of 1.1, with the lane fields that ``LANES`` sizes (interface description, sections
+"Bin lanes" and "Register map"). The sections "Clocks", "Port timing by mode", "Resets", "Trim loop
+latency" and "Test" hold as written, and so do the form of the hand-off constraints and their check.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff_l5`` writes the views to ``build/l5/handoff/`` with their own ``MANIFEST.txt``, under
+the same file names and in the same form as the 1.0 views (section "Hand-off views"): the GDS, the LEF
+abstract, Liberty at SS, TT and FF, the netlist without and with the physical-only cells, the SPEF (one
+extraction under three corner names) and one SDC for each of func, shift and capture. The manifest of
+run 19 reads "22 of 22 equal this checkout's". Its own checks read each SDC alone against the
+derivative's netlist and SPEF (``check_handoff_sdc`` with ``HANDOFF_DIR=build/l5/handoff``).
+
+Outline and pins of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is 174.744 um wide and 259.74 um high, with the core 2.16 um inside each edge. Every layer
+from M1 to M9 is obstructed from (0, 0) to (174.744, 257.711) um. The pins have the shapes and layers of
+1.0: 0.192 x 0.024 um on M4 at the west and east edges and 0.024 x 0.192 um on M5 at the south edge.
+
+.. table:: Pin map of release 2.0 by edge (pin centres in um)
+
+   ======  =====  =====================================================  ===============================
+   Edge    Layer  Pins, in order from north or from west                 Position
+   ======  =====  =====================================================  ===============================
+   West    M4     Lane 0: ``bin_tvalid[0]``, ``bin_tuser[7:0]``,         y = 255.180 to 208.908
+                  ``bin_tdata[47:0]``
+   West    M4     Lane 1, in the same order                              y = 204.060 to 157.836
+   West    M4     Lane 2                                                 y = 152.988 to 106.764
+   West    M4     Lane 3                                                 y = 101.916 to 55.644
+   West    M4     Lane 4                                                 y = 50.844 to 4.572
+   East    M4     Band 0 to band 3: ``trim_data[47:0]`` to               y = 256.236 to 130.524
+                  ``trim_data[191:144]``, each band's high bit north
+   East    M4     ``trim_strobe``                                        y = 129.852
+   East    M4     Band 4 to band 7: ``trim_data[383:192]``               y = 129.228 to 3.468
+   South   M5     ``rst_spec_n``, ``rst_fit_n``, ``presetn``,            x = 89.820 to 93.660
+                  ``test_mode``, ``scan_en``
+   South   M5     ``scan_in[7:0]``, then ``scan_out[7:0]``, high bit     x = 94.620 to 109.020
+                  west
+   South   M5     ``clk_spec``, ``clk_fit``, ``pclk``, ``scan_clk``      x = 111.900, 113.820, 115.740,
+                                                                         117.660
+   South   M5     ``apb_psel`` to ``apb_prdata[31:0]``, in the order     x = 119.580 to 170.988
+                  of 1.0
+   Inside  M9     ``VDD`` and ``VSS`` straps, north to south             See below
+   Inside  M8     ``VDD`` and ``VSS`` straps, west to east               See below
+   ======  =====  =====================================================  ===============================
+
+Each lane's 57 pins lie within its own strip of 51.08 um at a pitch of 0.826 um (0.97 um in 1.0), each on
+an M4 track, and the 385 east pins at a pitch of about 0.66 um. The lanes must come from the channelizer
+in lane order, lane 0 north, and the trim bands go out in band order, band 0 north.
+
+Clocks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, their periods and uncertainties and the clock ports are those of section "Clocks". The
+insertion of each tree is measured from its port, with the port buffer, the controller, the root gate
+and the extracted wires included, over every register clock pin (the controllers' own flops aside) and
+every macro clock pin of the domain (flow report on the final database, ``reports/clock_final.txt``).
+
+.. table:: Insertion delay from the port, release 2.0 (flow report, run 19)
+
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
+   Tree      Sinks   SS min ps   SS max ps   SS skew    FF min ps   FF max ps   FF skew    Budget at SS
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
+   clk_spec  7,037   253.8       312.5       58.7       147.2       193.3       46.1       350 / 80
+   clk_fit   7,114   243.0       293.2       50.2       140.0       170.6       30.6       350 / 80
+   pclk      187     120.3       131.3       11.0       56.3        65.1        8.8        350 / 80
+   ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
+
+The port budgets count from the mean clock arrival at the registers, as in 1.0 (section "Port timing by
+mode"). The hand-off SDC files of release 2.0 give each delay as a plain number against the port's
+clock, from these means (``handoff`` stage, one session for each mode and corner):
+
+.. table:: Resolved port delays of release 2.0 (final database of run 19, in ps)
+
+   =======  ======================  ========  =========  =============  ===============
+   Mode     Ports                   Clock     Budget     Mean arrival   Delay
+                                              max / min  SS / FF        max / min
+   =======  ======================  ========  =========  =============  ===============
+   func     ``bin_*`` in            clk_spec  355 / 0    258.0 / 187.5  613.0 / 187.5
+   func     ``trim_*`` out          clk_spec  400 / 0    258.0 / 187.5  142.0 / -187.5
+   func     APB in                  pclk      4000 / 0   113.7 / 66.8   4113.7 / 66.8
+   func     APB out                 pclk      4000 / 0   113.7 / 66.8   3886.3 / -66.8
+   shift    ``scan_in*``            scan_clk  4000 / 0   251.1 / 177.0  4251.1 / 177.0
+   shift    ``scan_out*``           scan_clk  4000 / 0   251.1 / 177.0  3748.9 / -177.0
+   capture  ``bin_*`` in            clk_spec  355 / 0    290.5 / 206.8  645.5 / 206.8
+   capture  ``trim_*`` out          clk_spec  400 / 0    290.5 / 206.8  109.5 / -206.8
+   capture  APB in, ``scan_in*``    scan_clk  4000 / 0   137.9 / 81.2   4137.9 / 81.2
+   capture  APB out, ``scan_out*``  scan_clk  4000 / 0   137.9 / 81.2   3862.1 / -81.2
+   =======  ======================  ========  =========  =============  ===============
+
+Supply and power of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of 1.0 on the larger outline, with the same widths and pitches.
+
+.. table:: Supply pins of release 2.0
+
+   ====  =====  ==========  =========================================  =============================
+   Net   Layer  Straps      Centre positions (um)                      Extent (um)
+   ====  =====  ==========  =========================================  =============================
+   VDD   M9     8           x = 18.36 + 21.6 k, k = 0 to 7             y = 2.151 to 257.589
+   VSS   M9     8           x = 7.56 + 21.6 k, k = 0 to 7              y = 2.151 to 257.589
+   VDD   M8     47          y = 7.56 + 5.4 k, k = 0 to 46              x = 2.16 to 172.584
+   VSS   M8     47          y = 4.86 + 5.4 k, k = 0 to 46              x = 2.16 to 172.584
+   ====  =====  ==========  =========================================  =============================
+
+As for 1.0, the chip grid must meet every M9 strap of both nets over its length.
+
+.. table:: Power and static drop of release 2.0 (sign-off command, run 19, TT, full-load workload)
+
+   ====================  ================  ==================================================
+   Figure                Value             Basis
+   ====================  ================  ==================================================
+   Total power           250.9 mW          Estimate, since the macros have typical-only views
+   Standard cells        70.7 mW           Activity simulated without cell delays, so glitch
+                                           power is left out
+   Macros                180.2 mW          Estimate, from their typical-only Liberty and the
+                                           stated macro power
+   Static drop on VDD    1.85% (13.0 mV)   Estimate, at the power above
+   Static drop on VSS    1.10% (7.7 mV)    Estimate, at the power above
+   ====================  ================  ==================================================
+
+The worst VDD drop sits at the clock leaf of lane 0's cross pong macro, in the north-west. With 1.85% on
+VDD, the chip's own drop down to the block's M9 pins must stay within 0.15% on VDD and 0.90% on VSS for
+the 2% to hold at the block's cells, much less than for 1.0 (0.59% on VDD).
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19 passes the sign-off command on its final database (``make signoff_l5``, with ``--record``). The
+command passes 28 checks, and frozen, antenna, rebuilt, levels, faults and record do not apply. The
+derivative's own checks pass: the clock targets, the four-state check on the RTL and the netlist, the
+controller's capture pulses at zero delay and with routed delays, the power ratio (1.6%), the hand-off
+SDC check and scan shift through every chain of the final netlist (8 chains, 14,278 flops; run alone
+on the same build after the make, whose wiring of that check named the netlist from the wrong folder,
+run record of run 19). Its goals pass: die area 45,388 um²
+(at most 45,400), aspect 1.486 (1.4 to 1.6) and five bins per clk_spec cycle.
+
+.. table:: Timing at sign-off of release 2.0 (run 19)
+
+   ===============================================  ====================================================
+   Check                                            Worst slack
+   ===============================================  ====================================================
+   Setup at SS in func and capture                  +5.0 ps, on a lane 0 product path from
+                                                    ``s0_data[15]``
+   Hold at FF in capture                            +4.7 ps, from ``bin_tdata[53]``
+   Hold at FF in shift                              +4.8 ps
+   Hold at FF in func                               +5.6 ps, into lane 2's cross pong macro
+   Port registers against their clock's mean        27.7 ps of 44.4 at SS (lane 0's ``s0_data[16]``)
+   ===============================================  ====================================================
+
+The open items of section "Open items" hold for release 2.0 too, with its own figures in the run record
+of run 19.
 
 Open items
 ----------

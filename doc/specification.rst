@@ -687,7 +687,11 @@ copy. Releases 1.0 and 1.1 run the scripts as they are, so their stage keys and 
                            is balanced on the placement estimate: it stays, moves one level up or down, or,
                            if early, goes behind a delay buffer of one of three sizes, whichever lands its
                            registers nearest the mean. A tap level takes about 70 ps, so moving a gate
-                           30 to 50 ps early down one level made it as late as it had been early.
+                           30 to 50 ps early down one level made it as late as it had been early. Each
+                           free branch's tap, whose leaves run the height of the west edge, is tried at
+                           the centre of its registers, at the centre of its leaves' box and at the point
+                           of least greatest distance to its leaves, each with every size of matched
+                           buffer, and the pair whose worst register lands nearest the gated mean is kept.
    ``cts_repair.patch``    Every buffer that the setup repair puts on a clock net, from a clock port through
                            the controllers, gates and tree buffers to the register and macro clock pins,
                            is taken out again before the hold repair. The repair had put the clock port's

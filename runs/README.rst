@@ -214,6 +214,17 @@ standard-cell area without macros, taps or fill.
      - 159,162
      - not measured
 
+   * - `19-five-lane-release-build`_
+     - 86d5f54, signed off at 3f60a36, rows in b2707ec
+     - derivative release build from an empty build folder to its hand-off views and sign-off with --record
+     - +5.0 (sign-off at SS, func and capture)
+     - 0 (sign-off)
+     - +4.7 (sign-off, FF)
+     - 0
+     - the 27 grid-via warnings of 1.0; drc pass, 0 router violations at sign-off
+     - 157,490
+     - 19,475.6 (sign-off)
+
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
 .. _03-tie-cells-and-unit-mapping: 03-tie-cells-and-unit-mapping.rst
@@ -231,3 +242,4 @@ standard-cell area without macros, taps or fill.
 .. _16-releases-signed-off-and-clk-fit-trace: 16-releases-signed-off-and-clk-fit-trace.rst
 .. _17-both-releases-from-an-empty-build: 17-both-releases-from-an-empty-build.rst
 .. _18-five-lane-causes: 18-five-lane-causes.rst
+.. _19-five-lane-release-build: 19-five-lane-release-build.rst

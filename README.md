@@ -12,14 +12,14 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), and the p
 
 The design is at release 1.1: release 1.0 with the error counters LANE_ERRORS and SATURATIONS
 saturating at 0xFFFFFFFF instead of wrapping, made as an ECO on the 1.0 layout (specification, section
-"Engineering changes"). A five-lane derivative of 1.1 is in progress (section "Five-lane derivative"
-below).
+"Engineering changes"). Release 2.0 is the five-lane derivative of 1.1, a layout of its own (section
+"Five-lane derivative (release 2.0)" below).
 
 ![Final placement of release 1.1 (run 14) without fill, standard cells coloured by unit, the 16 accumulator macros in four lane rows and the FIFO macro east of them, pin sides marked](doc/layout_1_1.png)
 
 The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.png](doc/layout.png) is
 the same drawing of 1.0 (run 13, drawn again byte for byte from run 15's rebuild), and
-[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 15). The fast clock trees of run 13,
+[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 19, its final DEF). The fast clock trees of run 13,
 one colour for each level from the controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png)
 and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees' cells and
 wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_fit sink (run 16).
@@ -30,7 +30,7 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 |---|---|---|---|---|
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
-| five-lane derivative | in progress | 15, 18 | first full pass; causes of its misses fixed in the flow (`signoff/band_aligner_l5.toml`) | The 1.1 function at LANES 5 on its own outline, 21 macros |
+| 2.0 | b2707ec | 19 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), `--release` run on the same build, result in the run record | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
@@ -91,41 +91,49 @@ they are estimates. The ECO limits are twice the plan's estimates (specification
 changes"). The frozen check compares cells with signal pins, so the 376 fill cells that the ECO took
 out beside the new cells, and the fill that it put in the gaps, are not in its figures.
 
-## Five-lane derivative (in progress)
+## Five-lane derivative (release 2.0)
 
 The derivative is the 1.1 function at `LANES` 5 on its own outline: a 640-bin frame, 80 bins per
 overlap, 20 accumulator macros and the FIFO macro (specification, section "Five-lane derivative"). Its
 sources are a copy under `build/l5/src` with the 1.1 patches and `l5/*.patch`, and its flow runs the 1.0
 scripts from a copy with the patches in `l5/flow/` applied and settings that end with `l5/settings.tcl`,
 so the 1.0 and 1.1 stage keys do not change (`make stage_keys`). Run 15 took it through a first full
-pass at eight threads (layout at commit 900d2ef, benches at 4edfebb, sign-off rows recorded in 196ec56).
-Run 18 found the causes of that pass's misses, design review rows H1 to H5, and fixed them in the flow
-patches of commit 0027c76 (specification, section "Flow of the derivative"). The release build, `make
-signoff_l5` from a clean clone, follows. The figures below are run 15's.
+pass, and run 18 found the causes of that pass's misses (design review, rows H1 to H5) and fixed them in
+the flow patches (specification, section "Flow of the derivative"). Run 19 is the release build: `make
+signoff_l5` in a clean clone of 86d5f54 with an empty build folder, at eight threads, signed off at
+3f60a36 (which changes only `signoff/pending`), with its rows recorded in b2707ec. The figures below
+are run 19's, with run 15's beside them. The integration guide's section "Five-lane derivative
+(release 2.0)" gives its pins, clocks, power and what differs from 1.0.
 
-![Final placement of the five-lane derivative (run 15) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
+![Final placement of the five-lane derivative (run 19) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
 
-| Figure | Limit or plan | Run 15 | Source |
-|---|---|---|---|
-| Outline | 52% of cells and macros, about 3:2 | core 170.424 x 255.420 um, die 174.744 x 259.740 um (45,388 um²), 52.0% at the floorplan | first synthesis, 144,194 cells |
-| Placed timing at SS, before routing | within about 5% of 888.9 ps | clk_spec −9.3 ps, clk_fit −7.9 ps | reports/summary.txt |
-| Routing | no overflow, no violation | 0 overflow, 0 violations, 762,049 um | global and detailed route |
-| Setup and hold after the routed ECO | 0 ns | +5.1 ps at SS, +0.9 ps at FF | flow extraction, eco stage |
-| Insertion delay, SS | 350 ps | clk_spec 340.3, clk_fit 301.7, pclk 127.3 ps | make targets |
-| Skew, SS | 80 ps | clk_spec 65.0, clk_fit 60.1, pclk 5.5 ps | make targets |
-| SLVT share, utilization | 28%, 70% | 6.1%, 58.1% (158,949 cells) | make targets |
-| Throughput, fit time | 5 bins per cycle, 15,700 cycles | 5.000, 13,544 | bench test=workload |
-| Bench, coverage, mutants | pass | pass, lines 98.88%, 29 of 30 | `signoff run ... --only lock,design,bench,mutants,coverage` |
-| Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | make occ_capture, occ_timed |
-| Known outputs after reset | no X | none, on the RTL and the synthesized netlist | make l5_four_state |
-| Scan shift | every chain | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rtl` alone, 27 passed: setup +5.075 ps, hold +0.908 ps, 251.6 mW (estimate), IR, DRC and LVS pass; run 18 found the cause of the `rtl` miss, and its pending row is gone | make signoff_l5, run 15 |
-| Idle-to-full power, hand-off SDC | 15%, no error | pass, pass | make power_ratio, check_handoff_sdc |
+| Figure | Limit or plan | Run 19 (release 2.0) | Run 15 | Source |
+|---|---|---|---|---|
+| Outline | 52% of cells and macros, about 3:2 | core 170.424 x 255.420 um, die 174.744 x 259.740 um (45,388 um²), aspect 1.486 | the same | sign-off goals |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at sign-off, 768,754 um | 0, 0, 761,790 um | sign-off routing |
+| Setup, every mode, SS | 0 ns | +5.007 ps (func and capture), shift +5.42 ns | +5.075 ps | sign-off slack |
+| Hold, every mode, FF | 0 ns | +4.718 ps (capture), shift +4.788 ps, func +5.574 ps | +0.908 ps | sign-off slack |
+| Port registers from their clock's mean | 5% of the period, 44.4 ps | clk_spec 27.7 ps at SS | pass | sign-off clocks |
+| Insertion delay, SS | 350 ps | clk_spec 312.5, clk_fit 293.2, pclk 131.3 ps | 340.3, 301.7, 127.3 ps | make targets |
+| Skew, SS | 80 ps | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps | 65.0, 60.1, 5.5 ps | make targets |
+| SLVT share, utilization | 28%, 70% | 7.9%, 57.7% (157,490 cells) | 6.1%, 58.1% (158,949 cells) | make targets |
+| Static IR drop | 2% per rail | VDD 1.85%, VSS 1.10%, estimate | pass | sign-off ir |
+| Total power, full load, TT | none set | 250.94 mW, estimate | 251.64 mW | sign-off power |
+| Idle-to-full standard-cell power, TT | at most 15% | 1.6%, estimate | pass | make power_ratio |
+| Throughput, fit time | 5 bins per cycle, 15,700 cycles | 5.000, 13,544 | the same | bench test=workload |
+| Bench, coverage, mutants | pass | pass, lines 98.88%, branches 97.79%, 29 of 30 | pass, 98.88%, 29 of 30 | sign-off bench, coverage, mutants |
+| Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | pass, pass | make occ_capture, occ_timed |
+| Known outputs after reset | no X | none, on the RTL and the synthesized netlist | none | make l5_four_state |
+| Scan shift | every chain | 8 of 8 chains, 14,278 flops, run alone after the make (see below) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
+| Hand-off SDC read alone | no source outside, no error, nothing unconstrained | pass in func, shift and capture | pass | make check_handoff_sdc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` in the run record | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
 
-clk_spec's insertion is 340.3 ps against a plan of about 318 ps: the timing repair after the tree
-buffered the clock port's net and put the mode mux behind the new buffer (23.3 ps). In run 18 the
-derivative's repair takes such buffers off the clock nets again, and with its clock gates balanced
-clk_spec read 252.7 to 306.3 ps after the tree's repair (53.6 ps of skew, placement estimate).
+The worst setup paths are the lanes' product paths from the input data registers, whose clock gate on
+the free branch lands late, and the release signs off at the flow's own 5 ps setup margin. The run
+record (runs/19-five-lane-release-build.rst) gives the worst paths, the clock figures at each stage and
+what would widen the margins, among them a version of the free-tap choice that leaves the free branch's
+clock gates in place (commit 43e243c), which gained 17.5 ps of setup after the tree's repair and 23.3
+ps after detailed routing and was not routed to the end.
 
 ## Sign-off of run 14
 
@@ -181,20 +189,27 @@ hand-off manifest, which now lists only the stages that the release targets buil
 The derivative's locked limits now hold the die-area goal (45,400 um²) and a cell ceiling of 288,388,
 twice its first synthesis (D4, D5).
 
+Closed in run 19: the derivative's release build. `make signoff_l5` from a clean clone with an empty
+build folder gives SIGNOFF PASS for band_aligner_l5 with `--record` (28 passed), every goal and every
+own check but one passes in the same make, and its hand-off views and manifest ("22 of 22 equal") are
+built. The free clk_spec branch's tap is chosen by its worst register, so the lane input flags that
+failed port skew on the development pass are no longer the worst port registers (27.7 ps of 44.4). The
+routed figures of run 18's fixes are measured: clk_spec 312.5 ps of insertion and 58.7 ps of skew,
+setup +5.007 ps and hold +4.718 ps at sign-off. The layout picture, the integration guide's section
+and the releases table are brought to release 2.0. signoff/pending is empty.
+
 Open for the derivative:
 
-- Its release build: `make signoff_l5` from a clean clone, `--record`, its own checks, `--release`, its
-  hand-off views and the integration section. Every figure of the fixes was measured on the
-  development pass of run 18 or on placement estimates, not on a routed layout of the final scripts.
+- In the make of run 19 the scan shift check stopped on the make's wiring ("missing netlist"): the
+  final netlist was named from the project's root and read from the check's folder of links. Commit
+  840854b passes an absolute path; the check run alone on the same build passes (8 of 8 chains, 14,278 flops). A clean `make
+  signoff_l5` with that fix has not run.
 - Why run 15's final database left the ten merged bits unpaired: their merged netlist passes rtl at
   five lanes on its stitched, repaired and globally routed databases, and was not routed in detail
-  again. With a flop for each bit, rtl passes on the development pass's final database (run 18).
-- The development pass's routed clk_spec skew was 86.0 ps, over the 80 ps limit, with 1.0's clock
-  gate moves; the balanced gates of the final scripts have been measured on placement only (53.6 ps).
-  The lane input flags on the free branch's one tap are still the latest sinks there, and on the
-  development pass lane 0's flag failed the sign-off port skew item by 0.5 ps at SS (45.0 ps from the
-  port registers' mean against 44.4 ps) and 5.1 ps at FF; the free branch needs taps balanced by
-  load before the release build.
+  again. With a flop for each bit, rtl passes on the release build (run 19).
+- The margins are the flow's own: setup +5.0 ps, hold +4.7 ps. The free-tap version of 43e243c, which
+  leaves the free branch's clock gates in place, gained setup at every stage that it reached but was
+  not routed to the end or signed off, so the release keeps the version that the build ran.
 - The mutant that holds the clk_spec root gate open survives the sign-off draw; only the probe bench
   sees it (`make l5_bench_probe_gate_fails`).
 - `make ci` runs the derivative's bench, mutants and coverage and its flow through scan stitching; it
