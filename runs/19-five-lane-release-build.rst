@@ -169,8 +169,8 @@ The build of 43e243c
 --------------------
 
 The build of the third free-tap version ran from the same stitched database beside run 19 and was
-stopped at the session's landing time, after its routed ECO had begun. It is not a release. Its
-figures, against run 19's:
+stopped at the session's landing time, after its routed ECO. It is not a release. Its figures,
+against run 19's (flow extraction):
 
 .. code-block:: text
 
@@ -178,6 +178,12 @@ figures, against run 19's:
    after the tree's repair  252.7 / 302.1 / 49.4 ps, -14.0 ps (121)     250.1 / 305.4 / 55.3 ps, -31.5 ps (295)
    after global routing     254.4 / 304.5 / 50.0 ps, -68.8 ps (348)     251.7 / 306.8 / 55.2 ps, -91.0 ps (612)
    after detailed routing   -78.1 ps (89), hold -8.4 ps at FF           -101.4 ps (151), hold -5.6 ps at FF
+   ECO's setup repair       200 cells resized (185 to a faster flavour) 1,831 resized (1,777)
+   swap stage               -4.3 ps (2) to +5.0 ps, 114 cells faster    -3.4 ps (7) to +5.0 ps, 184 cells
+   after the routed ECO     setup +5.0 ps, hold +5.0 ps                 setup +5.0 ps, hold +4.8 ps
+
+Both end at the flow's own margins, because the ECO repairs to them and stops; the third version needs
+far fewer faster cells to get there. Its fill, final views and sign-off had not run at the stop.
 
 Margins, and what to try next
 -----------------------------
@@ -189,7 +195,8 @@ product registers that land early. What would widen the margins, in order:
 
 - The third free-tap version (43e243c), which leaves the free branch's clock gates where the 1.0
   script puts them: after the tree's repair it has 17.5 ps more setup and 5.9 ps less clk_spec skew,
-  and after detailed routing 23.3 ps more setup. It was not routed to the end here.
+  and after detailed routing 23.3 ps more setup, so the ECO resized 200 cells instead of 1,831. It
+  ends at the same +5.0 ps, so it widens the margin only together with a larger ECO margin (next).
 - Balance by trial the taps of the gated branches too, not only the clock gates: the product registers
   of lane 2's ``cross_real_part[3]`` came 50 ps before their launch registers after detailed routing.
 - Give the ECO's setup repair a larger margin than the 5 ps that it stops at, since its extraction and

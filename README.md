@@ -133,7 +133,8 @@ the free branch lands late, and the release signs off at the flow's own 5 ps set
 record (runs/19-five-lane-release-build.rst) gives the worst paths, the clock figures at each stage and
 what would widen the margins, among them a version of the free-tap choice that leaves the free branch's
 clock gates in place (commit 43e243c), which gained 17.5 ps of setup after the tree's repair and 23.3
-ps after detailed routing and was not routed to the end.
+ps after detailed routing, and after its routed ECO ended at the same +5.0 ps with 200 cells resized
+instead of 1,831; it was not signed off.
 
 ## Sign-off of run 14
 
@@ -208,8 +209,9 @@ Open for the derivative:
   five lanes on its stitched, repaired and globally routed databases, and was not routed in detail
   again. With a flop for each bit, rtl passes on the release build (run 19).
 - The margins are the flow's own: setup +5.0 ps, hold +4.7 ps. The free-tap version of 43e243c, which
-  leaves the free branch's clock gates in place, gained setup at every stage that it reached but was
-  not routed to the end or signed off, so the release keeps the version that the build ran.
+  leaves the free branch's clock gates in place, gained setup at every stage before the ECO and needed
+  far fewer repairs, but ends at the same margins and was not signed off, so the release keeps the
+  version that the build ran.
 - The mutant that holds the clk_spec root gate open survives the sign-off draw; only the probe bench
   sees it (`make l5_bench_probe_gate_fails`).
 - `make ci` runs the derivative's bench, mutants and coverage and its flow through scan stitching; it
