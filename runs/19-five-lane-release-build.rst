@@ -163,7 +163,15 @@ The ``--release`` run
 
 After the record commit (b2707ec, which also sets the tree patch back to the version that the build
 ran, so that the checkout's stage keys are the build's), ``signoff run signoff/band_aligner_l5.toml
---release`` ran in the clone on the same build: its result was not in when this record was first written.
+--release`` ran in the clone on the same build and took 3,597 s:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS band_aligner_l5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 is commit b2707ec with those recorded figures.
 
 The build of 43e243c
 --------------------
@@ -183,7 +191,10 @@ against run 19's (flow extraction):
    after the routed ECO     setup +5.0 ps, hold +5.0 ps                 setup +5.0 ps, hold +4.8 ps
 
 Both end at the flow's own margins, because the ECO repairs to them and stops; the third version needs
-far fewer faster cells to get there. Its fill, final views and sign-off had not run at the stop.
+far fewer faster cells to get there. On its final database ``make targets`` read clk_spec 315.4 ps and
+58.0 ps of skew, clk_fit 296.0 and 51.8 ps (run 19: 312.5 / 58.7 and 293.2 / 50.2). Its sign-off had
+passed 13 checks, through grid, when it was stopped at the landing time; its own checks passed except
+``l5_scan_shift``, which stopped on the same wiring, since 43e243c is before the fix.
 
 Margins, and what to try next
 -----------------------------

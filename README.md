@@ -30,9 +30,9 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 |---|---|---|---|---|
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
-| 2.0 | b2707ec | 19 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), `--release` run on the same build, result in the run record | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
+| 2.0 | b2707ec | 19 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
-**Status: signed off, release 1.1; the five-lane derivative in progress.** The release figures below
+**Status: signed off, releases 1.0, 1.1 and 2.0 (the five-lane derivative).** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
 ([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst)) rebuilt 1.0 from an empty build
 in a clean clone of commit 09f48a7, whose Makefile pins each release's thread count, with a plain `make
@@ -47,11 +47,12 @@ chains in one make in 3 h 35 min, gave SIGNOFF PASS for both with every own chec
 runs/signoff.csv unchanged.
 Run 18 ([runs/18-five-lane-causes.rst](runs/18-five-lane-causes.rst)) traced the derivative's misses of
 run 15 to their causes and fixed them in patches to the derivative's copy of the flow (commit 0027c76),
-with a development pass of the derivative to its hand-off views; its release build is still to run.
-The derivative's rtl check passes on the development pass's final database, and its row is gone.
-[signoff/pending](signoff/pending) lists that pass's two other misses with their figures: setup
-(−3.2 ps, fixed in the flow and not yet signed off on a build of it) and the port skew of lane 0's
-input flag (0.5 ps over at SS).
+with a development pass of the derivative to its hand-off views.
+Run 19 ([runs/19-five-lane-release-build.rst](runs/19-five-lane-release-build.rst)) is the derivative's
+release build from an empty build folder: SIGNOFF PASS with `--record` and then with `--release`
+(release 2.0, commit b2707ec). In its make one own check, the scan shift, stopped on the make's wiring
+and passed when run alone after the fix (840854b). [signoff/pending](signoff/pending) is empty. The 1.0
+and 1.1 stage keys are unchanged at every commit of run 19 (`make stage_keys`).
 
 ## Targets and results
 
@@ -126,7 +127,7 @@ are run 19's, with run 15's beside them. The integration guide's section "Five-l
 | Known outputs after reset | no X | none, on the RTL and the synthesized netlist | none | make l5_four_state |
 | Scan shift | every chain | 8 of 8 chains, 14,278 flops, run alone after the make (see below) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
 | Hand-off SDC read alone | no source outside, no error, nothing unconstrained | pass in func, shift and capture | pass | make check_handoff_sdc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` in the run record | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
 
 The worst setup paths are the lanes' product paths from the input data registers, whose clock gate on
 the free branch lands late, and the release signs off at the flow's own 5 ps setup margin. The run
@@ -191,7 +192,8 @@ The derivative's locked limits now hold the die-area goal (45,400 um²) and a ce
 twice its first synthesis (D4, D5).
 
 Closed in run 19: the derivative's release build. `make signoff_l5` from a clean clone with an empty
-build folder gives SIGNOFF PASS for band_aligner_l5 with `--record` (28 passed), every goal and every
+build folder gives SIGNOFF PASS for band_aligner_l5 with `--record` (28 passed) and then with
+`--release` on the same build at b2707ec (29 passed, record 22 of 22), every goal and every
 own check but one passes in the same make, and its hand-off views and manifest ("22 of 22 equal") are
 built. The free clk_spec branch's tap is chosen by its worst register, so the lane input flags that
 failed port skew on the development pass are no longer the worst port registers (27.7 ps of 44.4). The
