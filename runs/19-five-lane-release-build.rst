@@ -1,5 +1,5 @@
-Five-lane release build, first attempt, and the free branch's tap
-==================================================================
+Five-lane release build (release 2.0) and the free branch's tap
+================================================================
 
 Run 19 began the derivative's release build: ``make signoff_l5`` in a clean clone of commit 86d5f54,
 whose build folder was a new, empty folder, at the pinned eight threads, from 11:10. Before its
@@ -12,13 +12,13 @@ The free clk_spec branch
 
 On the development pass of run 18 the lane input flags of lanes 0 and 1 came last once routed, and lane
 0's flag failed the sign-off port skew item. The free branch has one tap for its 34 registers, the
-lanes' input flags and a few controller registers, with 13 leaves along the west edge. The tree script
+lanes' five input flags and 29 other ungated registers, with 13 leaves along the west edge. The tree script
 puts a tap at the centre of its registers, and most of them share two leaves in the south, so the tap
 stood at (123.0, 75.1) um and drove leaves up to 130 um away, lane 0's at (116.7, 205.7) um. In the
 routed development layout at SS the five flags landed at 300.9, 297.2, 283.7, 259.6 and 258.4 ps
 (lanes 0 to 4), with the port registers' mean at 255.9 ps.
 
-Three ways to place that tap were tried on the placement estimate. Each trial moves the tap, swaps a
+Three versions of the tap's choice were tried on the placement estimate. Each trial moves the tap, swaps a
 cell or adds a delay buffer, estimates the wires again and reads the arrival of every register below
 the tap. The candidate places are the centre of the tap's registers (where it is), the centre of its
 leaves' box and the point of least greatest Manhattan distance to its leaves, and a place on a macro is
@@ -40,7 +40,9 @@ left out.
 The first version chose the matched buffer with the tap's place, and the matched buffer also drives the
 free branch's spines, with its four small clock gates and one large one behind them. BUFx4 in place of
 BUFx12f made those gates' registers about 16 ps later, and the lanes' input data registers
-(``s0_data``) are among them. After the tree's repair the worst setup path at SS went from −18.6 ps (run
+(``s0_data``) are among them. On run 19's final database each lane's ``s0_data[15]`` hangs on a leaf of
+its lane's ``u_input_gate`` clock gate, which hangs on ``clock_free_spec_spine_0`` or ``_1``, driven
+by ``clock_free_spec`` as BUFx4. After the tree's repair the worst setup path at SS went from −18.6 ps (run
 18's final scripts) to −31.5 ps, with 295 endpoints failing against 142:
 
 .. code-block:: text
@@ -67,8 +69,9 @@ Every stage of the derivative, in one make, at eight threads. Seconds per stage,
    global_route 2386  detail_route 2089  eco 3049  fill 12  final 207  views 253  handoff 435
                                                                        sum 13,347 s (3 h 42 min)
 
-The tree stage takes 38 minutes, of which the gate balancing of run 18 and the 30 trials of the free
-taps are most. Each trial estimates the whole design's wires again.
+The tree stage takes 38 minutes, of which the gate balancing of run 18 and the 36 trials of the free
+taps (three places and six buffer sizes in each domain) are most. Each trial estimates the whole
+design's wires again.
 
 .. code-block:: text
 

@@ -205,8 +205,8 @@ Open for the derivative:
 
 - In the make of run 19 the scan shift check stopped on the make's wiring ("missing netlist"): the
   final netlist was named from the project's root and read from the check's folder of links. Commit
-  840854b passes an absolute path; the check run alone on the same build passes (8 of 8 chains, 14,278 flops). A clean `make
-  signoff_l5` with that fix has not run.
+  840854b passes an absolute path; the check run alone on the same build passes (8 of 8 chains,
+  14,278 flops). A clean `make signoff_l5` with that fix has not run.
 - Why run 15's final database left the ten merged bits unpaired: their merged netlist passes rtl at
   five lanes on its stitched, repaired and globally routed databases, and was not routed in detail
   again. With a flop for each bit, rtl passes on the release build (run 19).
