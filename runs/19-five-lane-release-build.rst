@@ -159,7 +159,7 @@ run alone on the same build, with the final netlist, at commit b2707ec (``make l
 SCAN_NETLIST=build/l5/results/final.v``), and passed in 754 s: 8 of 8 chains, 14,278 scan flops, each
 chain's pattern out after as many edges as it has flops. The make itself exits with the failed check,
 so the one-make pass of every own check is still to be shown by a clean ``make signoff_l5`` with the
-fix.
+fix. Run 20 (runs/20-five-lane-one-make.rst) shows it.
 
 The ``--release`` run
 ---------------------

@@ -224,6 +224,16 @@ standard-cell area without macros, taps or fill.
      - the 27 grid-via warnings of 1.0; drc pass, 0 router violations at sign-off
      - 157,490
      - 19,475.6 (sign-off)
+   * - `20-five-lane-one-make`_
+     - df36eaa (stage keys of b2707ec)
+     - derivative rebuilt from an empty build folder in one make: sign-off with --record and every own check pass, then --release
+     - +5.0 (sign-off at SS, func and capture)
+     - 0 (sign-off)
+     - +4.7 (sign-off, FF)
+     - 0
+     - the 27 grid-via warnings of 1.0; drc pass, 0 router violations at sign-off
+     - 157,490
+     - 19,475.6 (sign-off)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -243,3 +253,4 @@ standard-cell area without macros, taps or fill.
 .. _17-both-releases-from-an-empty-build: 17-both-releases-from-an-empty-build.rst
 .. _18-five-lane-causes: 18-five-lane-causes.rst
 .. _19-five-lane-release-build: 19-five-lane-release-build.rst
+.. _20-five-lane-one-make: 20-five-lane-one-make.rst

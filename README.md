@@ -30,7 +30,7 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 |---|---|---|---|---|
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
-| 2.0 | b2707ec | 19 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
+| 2.0 | b2707ec | 19, rebuilt in run 20 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, releases 1.0, 1.1 and 2.0 (the five-lane derivative).** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
@@ -51,8 +51,13 @@ with a development pass of the derivative to its hand-off views.
 Run 19 ([runs/19-five-lane-release-build.rst](runs/19-five-lane-release-build.rst)) is the derivative's
 release build from an empty build folder: SIGNOFF PASS with `--record` and then with `--release`
 (release 2.0, commit b2707ec). In its make one own check, the scan shift, stopped on the make's wiring
-and passed when run alone after the fix (840854b). [signoff/pending](signoff/pending) is empty. The 1.0
-and 1.1 stage keys are unchanged at every commit of run 19 (`make stage_keys`).
+and passed when run alone after the fix (840854b). Run 20
+([runs/20-five-lane-one-make.rst](runs/20-five-lane-one-make.rst)) ran `make signoff_l5` again at
+df36eaa, whose stage keys are b2707ec's, in a clean clone with an empty build folder: SIGNOFF PASS with
+`--record` and every own check passed in that one make, runs/signoff.csv unchanged, netlist and DEF
+equal to run 19's byte for byte, and `--release` passed on its build (29 passed, record 22 of 22).
+[signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every commit
+of runs 19 and 20 (`make stage_keys`).
 
 ## Targets and results
 
@@ -102,13 +107,14 @@ so the 1.0 and 1.1 stage keys do not change (`make stage_keys`). Run 15 took it 
 pass, and run 18 found the causes of that pass's misses (design review, rows H1 to H5) and fixed them in
 the flow patches (specification, section "Flow of the derivative"). Run 19 is the release build: `make
 signoff_l5` in a clean clone of 86d5f54 with an empty build folder, at eight threads, signed off at
-3f60a36 (which changes only `signoff/pending`), with its rows recorded in b2707ec. The figures below
-are run 19's, with run 15's beside them. The integration guide's section "Five-lane derivative
+3f60a36 (which changes only `signoff/pending`), with its rows recorded in b2707ec. Run 20 rebuilt it
+from an empty build folder at df36eaa in one make, with every own check passing, and repeated every
+figure below. The figures below are run 19's and run 20's, with run 15's beside them. The integration guide's section "Five-lane derivative
 (release 2.0)" gives its pins, clocks, power and what differs from 1.0.
 
 ![Final placement of the five-lane derivative (run 19) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
 
-| Figure | Limit or plan | Run 19 (release 2.0) | Run 15 | Source |
+| Figure | Limit or plan | Runs 19 and 20 (release 2.0) | Run 15 | Source |
 |---|---|---|---|---|
 | Outline | 52% of cells and macros, about 3:2 | core 170.424 x 255.420 um, die 174.744 x 259.740 um (45,388 um²), aspect 1.486 | the same | sign-off goals |
 | Routing | no overflow, no violation | 0 overflow, 0 router violations at sign-off, 768,754 um | 0, 0, 761,790 um | sign-off routing |
@@ -125,9 +131,9 @@ are run 19's, with run 15's beside them. The integration guide's section "Five-l
 | Bench, coverage, mutants | pass | pass, lines 98.88%, branches 97.79%, 29 of 30 | pass, 98.88%, 29 of 30 | sign-off bench, coverage, mutants |
 | Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | pass, pass | make occ_capture, occ_timed |
 | Known outputs after reset | no X | none, on the RTL and the synthesized netlist | none | make l5_four_state |
-| Scan shift | every chain | 8 of 8 chains, 14,278 flops, run alone after the make (see below) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
+| Scan shift | every chain | 8 of 8 chains, 14,278 flops; in the make of run 20 (run 19: alone after its make) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
 | Hand-off SDC read alone | no source outside, no error, nothing unconstrained | pass in func, shift and capture | pass | make check_handoff_sdc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, with every own check in the make of run 20; `--release` SIGNOFF PASS, 29 passed, in both runs | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
 
 The worst setup paths are the lanes' product paths from the input data registers, whose clock gate on
 the free branch lands late, and the release signs off at the flow's own 5 ps setup margin. The run
@@ -201,18 +207,24 @@ routed figures of run 18's fixes are measured: clk_spec 312.5 ps of insertion an
 setup +5.007 ps and hold +4.718 ps at sign-off. The layout picture, the integration guide's section
 and the releases table are brought to release 2.0. signoff/pending is empty.
 
+Closed in run 20: the one-make pass of the derivative. In run 19's make the scan shift check stopped
+on the make's wiring ("missing netlist"): the final netlist was named from the project's root and read
+from the check's folder of links, and 840854b passes an absolute path. `make signoff_l5` in a clean
+clone of df36eaa with an empty build folder then gave SIGNOFF PASS with `--record` (28 passed) and
+passed every own check in the same make (targets, four-state, capture pulses at zero delay and
+routed, scan shift through 8 of 8 chains of the final netlist, power ratio 1.6%, hand-off SDC), with
+runs/signoff.csv unchanged; `--release` passed on that build (29 passed, record 22 of 22).
+
 Open for the derivative:
 
-- In the make of run 19 the scan shift check stopped on the make's wiring ("missing netlist"): the
-  final netlist was named from the project's root and read from the check's folder of links. Commit
-  840854b passes an absolute path; the check run alone on the same build passes (8 of 8 chains,
-  14,278 flops). A clean `make signoff_l5` with that fix has not run.
 - Why run 15's final database left the ten merged bits unpaired: their merged netlist passes rtl at
   five lanes on its stitched, repaired and globally routed databases, and was not routed in detail
   again. With a flop for each bit, rtl passes on the release build (run 19).
 - The margins are the flow's own: setup +5.0 ps, hold +4.7 ps. The free-tap version of 43e243c, which
   leaves the free branch's clock gates in place, gained setup at every stage before the ECO and needed
-  far fewer repairs, but ends at the same margins and was not signed off, so the release keeps the
+  far fewer repairs, but ends at the same margins. A sign-off of the timing group alone on its final
+  database (run 20, a partial run) passed with setup +5.021 ps, hold +5.049 ps and 16.9 ps of
+  clk_spec port skew (release 2.0: 27.7 ps); it has had no full sign-off, so the release keeps the
   version that the build ran.
 - The mutant that holds the clk_spec root gate open survives the sign-off draw; only the probe bench
   sees it (`make l5_bench_probe_gate_fails`).
