@@ -4,8 +4,8 @@ Five-lane derivative in one make, every own check passing
 Run 20 ran ``make signoff_l5`` in a clean clone of commit df36eaa, whose build folder was a new, empty
 folder, at the pinned eight threads, from 18:46. It repeats run 19 with the scan shift wiring fix of
 840854b, so that the derivative's sign-off and every one of its own checks pass in the same make. No
-other build ran beside it. Beside its first stages, a sign-off of the timing group ran on the final
-database of run 19's build of 43e243c (section "Timing of 43e243c" below); nothing else routed beside it.
+other build or routing ran beside it; only, beside its first stages, a sign-off of the timing group on
+the final database of run 19's build of 43e243c (section "Timing of 43e243c" below).
 
 What the make built
 -------------------
@@ -100,7 +100,7 @@ This is the one-make pass that run 19 left open.
 The ``--release`` run
 ---------------------
 
-``signoff run signoff/band_aligner_l5.toml --release --out /var/cache/rel22_release`` ran in a second
+``signoff run signoff/band_aligner_l5.toml --release``, with an --out folder of its own, ran in a second
 clean clone of df36eaa whose build link names the same build folder, from 22:03, once the hand-off
 stage had ended, beside the make's ``--record`` run. The committed rows are run 19's, and the
 ``--record`` run left them unchanged:

@@ -19,7 +19,7 @@ saturating at 0xFFFFFFFF instead of wrapping, made as an ECO on the 1.0 layout (
 
 The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.png](doc/layout.png) is
 the same drawing of 1.0 (run 13, drawn again byte for byte from run 15's rebuild), and
-[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 19, its final DEF). The fast clock trees of run 13,
+[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 19's final DEF, which run 20's equals byte for byte). The fast clock trees of run 13,
 one colour for each level from the controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png)
 and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees' cells and
 wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_fit sink (run 16).
@@ -108,9 +108,9 @@ pass, and run 18 found the causes of that pass's misses (design review, rows H1 
 the flow patches (specification, section "Flow of the derivative"). Run 19 is the release build: `make
 signoff_l5` in a clean clone of 86d5f54 with an empty build folder, at eight threads, signed off at
 3f60a36 (which changes only `signoff/pending`), with its rows recorded in b2707ec. Run 20 rebuilt it
-from an empty build folder at df36eaa in one make, with every own check passing, and repeated every
-figure below. The figures below are run 19's and run 20's, with run 15's beside them. The integration guide's section "Five-lane derivative
-(release 2.0)" gives its pins, clocks, power and what differs from 1.0.
+from an empty build folder at df36eaa in one make and repeated every figure below, which are the
+figures of runs 19 and 20, with run 15's beside them. The integration guide's section "Five-lane
+derivative (release 2.0)" gives its pins, clocks, power and what differs from 1.0.
 
 ![Final placement of the five-lane derivative (run 19) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
 
