@@ -1,12 +1,12 @@
 # 1.25 GHz speed grade
 #
 # The grade is the 1.1 function at LANES 4 with clk_spec at 800 ps, on a layout of its own. Its sources
-# are a copy under build/1g25/src with the 1.1 patches and the patches in 1g25/src/ applied. Its flow runs
-# the 1.0 scripts from a copy under build/1g25/flow with the derivative's flow patches, then the grade's
-# in 1g25/flow/, applied, and with settings that end with 1g25/settings.tcl. Its constraints are a copy
-# of the three mode files under build/1g25/constraints with 1g25/constraints.patch applied, and its
-# checks run from a copy of scripts/ with the patches in 1g25/scripts/ applied. The scripts of 1.0, 1.1
-# and 2.0 and their stage keys stay as they are.
+# are a copy under build/1g25/src with the 1.1 patches, the mend of releases 1.2 and 2.1 (mend/rtl.patch)
+# and the patches in 1g25/src/ applied. Its flow runs the 1.0 scripts from a copy under build/1g25/flow
+# with the derivative's flow patches, then the grade's in 1g25/flow/, applied, and with settings that end
+# with 1g25/settings.tcl. Its constraints are a copy of the three mode files under build/1g25/constraints
+# with 1g25/constraints.patch applied, and its checks run from a copy of scripts/ with the patches in
+# 1g25/scripts/ applied. The scripts of 1.0, 1.1 and 2.0 and their stage keys stay as they are.
 
 G_BUILD := build/1g25
 G_SRC := $(G_BUILD)/src
@@ -16,7 +16,7 @@ G_CONSTRAINTS := $(G_BUILD)/constraints
 G_STAMPS := $(G_BUILD)/stamps
 G_LANES := 4
 G_THREADS := 8
-G_PATCHES := $(ECO_PATCHES) $(sort $(wildcard 1g25/src/*.patch))
+G_PATCHES := $(ECO_PATCHES) mend/rtl.patch $(sort $(wildcard 1g25/src/*.patch))
 G_SETTINGS := 1g25/settings.tcl
 G_FLOW_PATCHES := $(sort $(wildcard l5/flow/*.patch)) $(sort $(wildcard 1g25/flow/*.patch))
 G_SCRIPT_PATCHES := $(sort $(wildcard 1g25/scripts/*.patch))
