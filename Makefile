@@ -326,17 +326,18 @@ check_floorplan_fails:
 	fi
 
 # Continuous integration: the benches of every configuration (1.0 with its mutants and coverage, the 1.1
-# bench on the patched copy, the derivative's and the grade's with their mutants and coverage), and the
-# flow of each layout through scan stitching with the early sign-off run on the stitched database, whose
-# chains give the scan ports' bounds their paths, and the floorplan check. The four parts run side by
-# side, each in its own build folder, after the copied sources and scripts that two parts share are made,
-# and each early run writes to a folder of its own.
+# bench on the patched copy, the derivative's, the grade's and those of 1.2 and 2.1 with their mutants and
+# coverage), and the flow of each layout through scan stitching with the early sign-off run on the
+# stitched database, whose chains give the scan ports' bounds their paths, and the floorplan check. The
+# four parts run side by side, each in its own build folder, after the copied sources and scripts that
+# two parts share are made, and each early run writes to a folder of its own.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PARTS := ci_bench ci_layout_1_0 ci_layout_l5 ci_layout_1g25
 .PHONY: ci $(CI_PARTS)
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco_source l5_source l5_scripts 1g25_source 1g25_scripts 1g25_constraints \
+	$(MAKE) --no-print-directory eco_source l5_source l5_scripts 1g25_source 1g25_scripts 1g25_constraints 1_2_source \
+	  2_1_source \
 	&& $(MAKE) --no-print-directory -j4 --output-sync=target $(CI_PARTS); status=$$?; \
 	echo "make ci took $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -348,7 +349,11 @@ ci_bench:
 	&& $(MAKE) --no-print-directory l5_source \
 	&& signoff run signoff/$(DESIGN)_l5.toml --only $(SIGNOFF_CHECKS) \
 	&& $(MAKE) --no-print-directory 1g25_source \
-	&& signoff run signoff/$(DESIGN)_1g25.toml --only $(SIGNOFF_CHECKS); status=$$?; \
+	&& signoff run signoff/$(DESIGN)_1g25.toml --only $(SIGNOFF_CHECKS) \
+	&& $(MAKE) --no-print-directory 1_2_source \
+	&& signoff run signoff/$(DESIGN)_1_2.toml --only $(SIGNOFF_CHECKS) \
+	&& $(MAKE) --no-print-directory 2_1_source \
+	&& signoff run signoff/$(DESIGN)_2_1.toml --only $(SIGNOFF_CHECKS); status=$$?; \
 	echo "ci_bench took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci_layout_1_0:

@@ -23,8 +23,10 @@ No port accepts a transfer while the logic behind it is in reset.
    bin_tdata     48·LANES  in   clk_spec  Lane ``L`` at ``[48L+47:48L]``    As bin_tvalid
    bin_tuser     8·LANES   in   clk_spec  Lane ``L`` at ``[8L+7:8L]``       As bin_tvalid
    trim_data     384       out  clk_spec  Active trims, band ``k`` at       Zero from the second clk_spec edge
-                                          ``[48k+47:48k]``                  after rst_spec_n falls. Unchanged
-                                                                            by rst_fit_n and presetn
+                                          ``[48k+47:48k]``                  after rst_spec_n falls. Not changed
+                                                                            by rst_fit_n or presetn
+                                                                            themselves. A set already waiting
+                                                                            still swaps in at a frame boundary
    trim_strobe   1         out  clk_spec  High in the cycle a new set       Low from the second clk_spec edge
                                           first appears on trim_data        after rst_spec_n falls
    apb_psel      1         in   pclk      APB4 select                       A transfer is held while presetn
@@ -124,7 +126,8 @@ Every event adds one to LANE_ERRORS (a lane counts once per cycle for the three 
 lane's bit in LANE_FLAGS and marks a period as having a lane error. A misaligned marker marks the periods
 before and after the boundary, a short frame the period before it, and the other events the beat's own
 period. Such a period is still converted and fitted, but the trim unit rejects its result. A beat in
-which an accumulator saturates adds one to SATURATIONS and marks its period in the same way. The exact
+which an accumulator saturates adds one to SATURATIONS and sets the saturation flag of its period
+(LAST_PERIOD[29]). It sets no LANE_FLAGS bit. The exact
 assignment of events to periods is given in the specification (section "Frame checks and lane errors").
 
 In release 1.1 both counts saturate. One clk_spec cycle can add up to 2·LANES to LANE_ERRORS and up to
@@ -181,8 +184,11 @@ stays waiting and ``trim_data`` keeps its value.
                            generation increments
    Both overlapping        Zero. The zero set is sent again and swaps in at the first frame
                            boundary with a strobe
-   presetn alone           Unchanged
+   presetn alone           Unaffected. A waiting set still swaps in at a frame boundary
    ======================  ====================================================================
+
+Two fast resets act alone when one rises at least four clk_fit cycles before the other falls. Closer
+resets may clear the sets as an overlap does.
 
 The first frame boundary after rst_spec_n needs accepted beats, so it follows the reload of
 CONTROL.enable described under the resets below.
@@ -244,35 +250,35 @@ fields read as zero and ignore writes.
 
 .. table:: Local registers
 
-   ======  =============  ======  ====================  ===  ========  ========  ==============================
-   Offset  Register       Bits    Field                 Acc  Reset     Domain    Takes effect in
-   ======  =============  ======  ====================  ===  ========  ========  ==============================
-   0x000   ID             [31:8]  signature             RO   0x42414C  pclk      Read only
-   0x000   ID             [7:4]   version               RO   1         pclk      Read only
-   0x000   ID             [3:0]   lanes                 RO   LANES     pclk      Read only
-   0x004   CONTROL        [0]     enable                RW   0         clk_spec  Beats accepted from the load
-                                                                                 edge on
-   0x004   CONTROL        [1]     update_enable         RW   0         clk_fit   Decision on a result
-   0x008   PERIOD         [4:0]   period_log2           RW   8         clk_spec  At every frame boundary. A
-                                                                                 write below 4 stores 4, one
-                                                                                 above 16 stores 16
-   0x008   PERIOD         [11:8]  shift                 RW   1         clk_spec  Rounding of each beat, with
-                                                                                 the value in effect two edges
-                                                                                 after the edge that accepts
-                                                                                 it. Change it only while
-                                                                                 enable is 0
-   0x008   PERIOD         [23:16] settle_frames         RW   0         clk_spec  Frames discarded after each
-                                                                                 trim swap, read at the swap
-   0x00C   COHERENCE_MIN  [11:0]  coherence_min, Q1.11  RW   1024      clk_fit   Coherence check, one overlap
-                                                                                 per cycle
-   0x010   CLOSURE_MAX    [15:0]  closure_max           RW   512       clk_fit   Decision on a result
-   0x014   MIN_FRAMES     [19:0]  min_frames            RW   1024      clk_fit   Decision on a result
-   0x018   STEP_DELAY     [15:0]  step_delay            RW   256       clk_fit   Update, one band per cycle
-   0x01C   STEP_PHASE     [15:0]  step_phase            RW   256       clk_fit   Update, one band per cycle
-   0x020   STEP_GAIN      [15:0]  step_gain             RW   256       clk_fit   Update, one band per cycle
-   0x024   RESET_STATUS   [0]     clk_spec in reset     RO   Live      pclk      Read only
-   0x024   RESET_STATUS   [1]     clk_fit in reset      RO   Live      pclk      Read only
-   ======  =============  ======  ====================  ===  ========  ========  ==============================
+   ======  =============  =======  ====================  ===  ========  ========  ==============================
+   Offset  Register       Bits     Field                 Acc  Reset     Domain    Takes effect in
+   ======  =============  =======  ====================  ===  ========  ========  ==============================
+   0x000   ID             [31:8]   signature             RO   0x42414C  pclk      Read only
+   0x000   ID             [7:4]    version               RO   1         pclk      Read only
+   0x000   ID             [3:0]    lanes                 RO   LANES     pclk      Read only
+   0x004   CONTROL        [0]      enable                RW   0         clk_spec  Beats accepted from the edge
+                                                                                  after the load edge on
+   0x004   CONTROL        [1]      update_enable         RW   0         clk_fit   Decision on a result
+   0x008   PERIOD         [4:0]    period_log2           RW   8         clk_spec  At every frame boundary. A
+                                                                                  write below 4 stores 4, one
+                                                                                  above 16 stores 16
+   0x008   PERIOD         [11:8]   shift                 RW   1         clk_spec  Rounding of each beat, with
+                                                                                  the value in effect two edges
+                                                                                  after the edge that accepts
+                                                                                  it. Change it only while
+                                                                                  enable is 0
+   0x008   PERIOD         [23:16]  settle_frames         RW   0         clk_spec  Frames discarded after each
+                                                                                  trim swap, read at the swap
+   0x00C   COHERENCE_MIN  [11:0]   coherence_min, Q1.11  RW   1024      clk_fit   Coherence check, one overlap
+                                                                                  per cycle
+   0x010   CLOSURE_MAX    [15:0]   closure_max           RW   512       clk_fit   Decision on a result
+   0x014   MIN_FRAMES     [19:0]   min_frames            RW   1024      clk_fit   Decision on a result
+   0x018   STEP_DELAY     [15:0]   step_delay            RW   256       clk_fit   Update, one band per cycle
+   0x01C   STEP_PHASE     [15:0]   step_phase            RW   256       clk_fit   Update, one band per cycle
+   0x020   STEP_GAIN      [15:0]   step_gain             RW   256       clk_fit   Update, one band per cycle
+   0x024   RESET_STATUS   [0]      clk_spec in reset     RO   Live      pclk      Read only
+   0x024   RESET_STATUS   [1]      clk_fit in reset      RO   Live      pclk      Read only
+   ======  =============  =======  ====================  ===  ========  ========  ==============================
 
 The ID of a four-lane build reads 0x42414C14. The units of the clk_fit fields and the rules that use them
 are given in the specification (section "Trim unit"). The byte strobes write ``[7:0]``, ``[15:8]`` and
@@ -288,7 +294,8 @@ listed read as zero without an error.
    ======  =============  =======================================================================
    Offset  Name           Fields
    ======  =============  =======================================================================
-   0x100   PERIODS        ``[31:0]`` periods ended and converted, wrapping
+   0x100   PERIODS        ``[31:0]`` periods ended since reset, counted at the ending boundary,
+                          wrapping
    0x104   RESTARTS       ``[31:0]`` periods discarded by a trim swap, wrapping
    0x108   FRAME          ``[19:0]`` frames of the open period (0 before the first), ``[24]`` a
                           period is open, ``[25]`` active bank, ``[26]`` conversion running or
@@ -300,8 +307,8 @@ listed read as zero without an error.
                           wrapping)
    0x118   SATURATIONS    ``[31:0]`` saturated lane beats, saturating at 0xFFFFFFFF (release
                           1.0: wrapping)
-   0x11C   LANE_FLAGS     ``[LANES−1:0]`` lanes with an error in the open period, ``[LANES+7:8]``
-                          lanes with an error in the last period that ended
+   0x11C   LANE_FLAGS     ``[LANES−1:0]`` lanes with a lane error in the open period,
+                          ``[LANES+7:8]`` lanes with a lane error in the last period that ended
    ======  =============  =======================================================================
 
 LAST_PERIOD and the upper field of LANE_FLAGS are written at the end of the boundary cycle that ends a
@@ -380,7 +387,8 @@ domain and are cleared only when both fast resets overlap. They are unknown afte
    ==============  ================  ============================================================
 
 The FP32 words read as zero until the first result after reset. Between results they hold the final values
-of the last fit until the next start word, and during a fit they show its running state. The regressor
+of the last fit until the next start word, and during a fit they show its running state. After a dropped
+fit they read as zero until the next start word. The regressor
 scaling is given in the specification (section "RLS solver").
 
 Requests that meet
@@ -452,7 +460,8 @@ Resets
    ==================================  ===================  ===================  ===================
 
 A held transfer keeps ``apb_pready`` low and completes normally once the register file has left reset.
-A configuration write accepted before the pclk view of a fast reset rises completes without error. Its value
+A configuration write accepted before or at the pclk edge at which the view of a fast reset rises completes
+without error. Its value
 is in the register and reaches the domain with the resend after the reset.
 
 .. table:: First cycle after a reset
@@ -489,18 +498,26 @@ handshake and FIFO, and the outcomes are these.
    ==============================================  ============================================
    rst_spec_n while the converter fills the FIFO   The converter stops and the FIFO is emptied,
                                                    so the rest of the period is lost. The
-                                                   solver drops its partial fit at the next
-                                                   start word (PERIODS_DROPPED). The period
-                                                   that was accumulating is lost too
+                                                   solver drops its partial fit as soon as it
+                                                   sees the reset (PERIODS_DROPPED), clears
+                                                   SOLVER_STATE bits 0 and 1, and waits for a
+                                                   start word. Its FP32 words read zero until
+                                                   then. The period that was accumulating is
+                                                   lost too
    rst_fit_n while the converter fills the FIFO    The FIFO is emptied and the solver waits for
                                                    a start word. The converter stalls during
                                                    the reset and eight clk_spec cycles after
                                                    it, then finishes its period, whose
                                                    remaining words the solver discards
-                                                   (WORDS_DISCARDED). The next period is fitted
-                                                   normally
-   Either reset at the status word of a period     As above. No result is delivered for that
-                                                   period
+                                                   (WORDS_DISCARDED). A period whose start word
+                                                   the FIFO had not yet taken is fitted
+                                                   normally. The next period is fitted normally
+   rst_spec_n at the status word of a period       If the solver has read the status word when
+                                                   it sees the reset, the fit finishes and its
+                                                   result is delivered (PERIODS_FITTED).
+                                                   Otherwise as in the first row
+   rst_fit_n at the status word of a period        As for rst_fit_n above. No result is
+                                                   delivered for that period
    rst_spec_n between a trim request and its swap  The request is cancelled, the active trims
                                                    go to zero, and the set is sent again after
                                                    the reset
@@ -513,10 +530,12 @@ handshake and FIFO, and the outcomes are these.
    Fast reset during a status read of its window   The read ends with apb_pslverr, or with the
                                                    word if its acknowledge was seen in pclk
                                                    before the reset
-   presetn during any transfer                     The transfer gets no response. Both halves
-                                                   of every register handshake clear, and the
-                                                   fast domains keep their configuration until
-                                                   the resend
+   presetn during any transfer                     The transfer gets no response, and the
+                                                   master must end it (apb_psel low) while
+                                                   presetn is low. Both halves of every
+                                                   register handshake clear, and the fast
+                                                   domains keep their configuration until the
+                                                   resend
    ==============================================  ============================================
 
 Trim swap and frame boundary

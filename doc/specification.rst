@@ -59,9 +59,9 @@ Periods and trims
 
 A period is at least ``2^k`` frames, with ``k = period_log2`` from 4 to 16. It ends at the first frame
 boundary after that count at which the conversion of the previous period has finished, so a conversion is
-never overrun. A period never lasts longer than the larger of ``2^k`` frames and the fit time, so for
-full-scale inputs ``shift`` must be at least ``max(k, 8) − 7`` to avoid saturation. Saturation is counted
-and marks the period invalid.
+never overrun. A period never lasts longer than the largest of ``2^k`` frames, the fit time and the
+conversion time, so for full-scale inputs ``shift`` must be at least ``max(k, 8) − 7`` to avoid
+saturation. Saturation is counted and marks the period invalid.
 
 The loop is closed, because the channelizer's bins are taken after the fractional-delay filters and
 mixers. Each fit therefore measures the residual error under the set that was active. Every trim swap
@@ -85,6 +85,11 @@ Clocks and modes
    pclk        10 ns       Register file
    scan_clk    10 ns       Shift of every chain, capture of the pclk flops
    ==========  ==========  ============================================================================
+
+Each clock may run at any frequency below the one in the table, as long as the clk_fit period stays under
+eight clk_spec periods. That bound comes from the fit FIFO, whose read side must be in reset within eight
+clk_spec cycles of the write side (converter, "Resets of the FIFO"). The transfer timing, the fit-time
+budget and the period bound are stated at the nominal frequencies.
 
 The three functional domains are asynchronous. Every crossing is a synchronizer, a Gray-coded pointer, or
 data held stable under a synchronized request and acknowledge. Each is bounded by ``set_max_delay
@@ -339,10 +344,11 @@ the skew budget of 80 ps covers the spread of the region wires and the macro lea
 Engineering changes
 -------------------
 
-A change after release 1.0 is made on the 1.0 layout, not by a new build. The 1.0 RTL and flow scripts
-stay as they are, so that ``make`` rebuilds the 1.0 database, and the change is a patch to a copy of the
-sources (``eco/*.patch``, applied under ``build/eco/src``) with a script that edits the 1.0 final
-database (``eco/``). Each release has its own sign-off configuration with the same limits.
+The 1.0 RTL and flow scripts stay as they are, so that ``make`` rebuilds the 1.0 database. A later change
+is a patch to a copy of the sources, and each release has its own sign-off configuration with the same
+limits. Release 1.1 edits the 1.0 final database by script (``eco/``, sources under ``build/eco/src``).
+Releases 1.2 and 2.1 are new layouts of their patched copies (``mend/``, sources under ``build/1_2/src``
+and ``build/2_1/src``).
 
 Release 1.1: saturating error counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,6 +431,28 @@ its figures.
    nets_rerouted   430     twice 215: the 211 nets above and a few that the router
                            reroutes around them
    ==============  ======  ==============================================================
+
+Releases 1.2 and 2.1: good-frame count and dropped fits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.2 and 2.1 are releases 1.1 and 2.0 with two mends in one patch (``mend/rtl.patch``), applied
+after the patches of the release that they mend.
+
+- ``trim_fit`` loads ``N`` with ``F`` at the decision only when the period gates pass and the update is
+  not applied, so an applied update clears ``N`` at cycle ``r+9``, as the decision table states.
+- ``rls_solver`` takes the clk_spec reset as seen in clk_fit (``spec_reset_at_fit``) as
+  ``partner_reset``. While it is high, a fit whose status word has not been read is dropped, so the solver
+  leaves ``busy`` and the clk_fit root gate can close. A flag set at every drop and cleared at every start
+  word makes the FP32 words read zero in between (solver, "Status window").
+
+Both mends change next-state logic that synthesis has merged into the cones of the released netlists: the
+load of the 20 ``N`` flops now depends on the frame-gate compare, and the solver's word handling feeds
+``fitting``, ``busy``, ``PERIODS_DROPPED``, the multiply-add tags and the status window. The released
+netlists have no net for the new terms, and the derivative has no ECO flow, so each release is laid out
+again by the flow that made the release it mends: 1.2 by the 1.0 scripts as they are, 2.1 by the
+derivative's copy of the flow. Their thread counts are pinned at 7 and 8 (``mend/mend.mk``), and ``make
+signoff_1_2`` and ``make signoff_2_1`` build and sign them off. The tests of both faults are in the
+testbench patches ``mend/tb.patch`` and ``mend/tb_l5.patch``, and fail on releases 1.1 and 2.0.
 
 Five-lane derivative
 --------------------

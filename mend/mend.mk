@@ -61,3 +61,43 @@ $(addprefix 1_2_,$(MEND_TARGETS)): 1_2_%: 1_2_source
 	$(R12_MAKE) $*
 $(addprefix 2_1_,$(MEND_TARGETS)): 2_1_%: 2_1_source l5_scripts
 	$(R21_MAKE) $*
+
+# Own checks of 2.1 at LANES 5. The four-state and scan shift scripts take their testbench and design file
+# from the working folder, so they run in a folder that links 2.1's testbench and macros beside the
+# project's design file and scripts, with every file named by absolute path.
+R21_CHECKS := $(R21_BUILD)/checks
+R21_ROOT := $(R21_CHECKS)/root
+
+.PHONY: 2_1_check_root 2_1_four_state 2_1_scan_shift
+2_1_check_root: 2_1_source
+	@rm -rf $(R21_ROOT) && mkdir -p $(R21_ROOT)
+	@ln -s $(CURDIR)/design.json $(CURDIR)/scripts $(CURDIR)/flow $(CURDIR)/$(R21_SRC)/tb $(CURDIR)/$(R21_SRC)/macros \
+	  $(R21_ROOT)/
+
+2_1_four_state: 2_1_check_root
+	cd $(R21_ROOT) && RTL_DIR=$(CURDIR)/$(R21_SRC)/rtl SYNTH_NETLIST=$(CURDIR)/$(R21_BUILD)/results/1_synth.v \
+	  scripts/four_state.sh $(CURDIR)/$(R21_CHECKS)/four_state
+
+2_1_scan_shift: 2_1_check_root
+	cd $(R21_ROOT) && SCAN_DB=$(CURDIR)/$(R21_BUILD)/results/3_4_scan_stitch.odb \
+	  SCAN_REPORT=$(CURDIR)/$(R21_BUILD)/reports/scan_chains.txt CHECK_THREADS=$(CHECK_THREADS) \
+	  SCAN_NETLIST=$(if $(SCAN_NETLIST),$(abspath $(SCAN_NETLIST))) \
+	  scripts/scan_shift.sh $(CURDIR)/$(R21_CHECKS)/scan_shift
+
+# Sign-off of each release: its hand-off views, the sign-off command in full with --record, and the own
+# checks on its database.
+R12_CHECK_VARS := BUILD=$(R12_BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_1_2.toml SYNTH_NETLIST=$(R12_BUILD)/results/1_synth.v \
+  RTL_DIR=$(R12_SRC)/rtl OCC_RTL_DIR=$(R12_SRC)/rtl SCAN_NETLIST=$(R12_BUILD)/results/final.v \
+  SCAN_DB=$(R12_BUILD)/results/3_4_scan_stitch.odb SCAN_REPORT=$(R12_BUILD)/reports/scan_chains.txt \
+  KIT_LIB_DIR=$(R12_BUILD)/kit HANDOFF_DIR=$(R12_BUILD)/handoff
+R21_OWN_CHECKS = $(subst scan_shift,2_1_scan_shift,$(subst four_state,2_1_four_state,$(OWN_CHECKS)))
+R21_CHECK_VARS := BUILD=$(R21_BUILD) LANES=5 SIGNOFF_CONFIG=signoff/$(DESIGN)_2_1.toml \
+  SYNTH_NETLIST=$(R21_BUILD)/results/1_synth.v RTL_DIR=$(R21_SRC)/rtl OCC_RTL_DIR=$(R21_SRC)/rtl \
+  SCAN_NETLIST=$(R21_BUILD)/results/final.v KIT_LIB_DIR=$(R21_BUILD)/kit HANDOFF_DIR=$(R21_BUILD)/handoff
+
+.PHONY: signoff_1_2 signoff_2_1
+signoff_1_2: 1_2_handoff
+	$(call release_signoff,signoff/$(DESIGN)_1_2.toml,$(R12_BUILD)/checks,$(OWN_CHECKS),$(R12_CHECK_VARS),1.2)
+
+signoff_2_1: 2_1_handoff
+	$(call release_signoff,signoff/$(DESIGN)_2_1.toml,$(R21_CHECKS),$(R21_OWN_CHECKS),$(R21_CHECK_VARS),2.1)

@@ -356,5 +356,7 @@ synchronizers, which the minimum reset lengths cover.
 
 After a lone clk_fit reset the converter goes on with its period. Its words are blocked while
 ``write_partner_reset`` is high, and the words before and during the reset are lost, so the solver drops
-that period and waits for the next start word. After a lone clk_spec reset the converter is idle, the FIFO
-is empty, and the next word is the start word of the next period that ends.
+that period and waits for the next start word. A period whose start word the FIFO had not yet taken is
+fitted normally. After a lone clk_spec reset the converter is idle, the FIFO is empty, and the next word is
+the start word of the next period that ends. The solver drops a fit whose status word it has not read
+as soon as it sees the clk_spec reset.

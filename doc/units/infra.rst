@@ -168,7 +168,11 @@ room for a slower pclk.
    ==========  ======================  ====================================================
 
 The fast clocks must run during their reset. To clear the trim sets, as at power-on, the two fast resets
-must overlap for at least the longer of their minimum lengths (142.2 ns).
+must overlap for at least the longer of their minimum lengths (142.2 ns). The sets are cleared in clk_fit
+when its views of both resets are high at one edge. Each view rises at the first or second clk_fit edge
+after its port falls and falls at the third or fourth edge after its port rises, so two fast resets act
+alone when one rises at least four clk_fit cycles before the other falls. Closer resets may clear the sets
+as an overlap does.
 
 Register file
 ^^^^^^^^^^^^^

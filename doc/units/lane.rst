@@ -132,7 +132,7 @@ Frame checks and lane errors
 
 A frame boundary is a cycle in which lane 0's S0 holds an accepted beat with ``frame_start``. Each lane
 keeps its own frame. A lane starts framing at its first accepted ``frame_start`` beat after reset, and
-its frame and index checks are idle before that. Neither ``cfg_enable`` nor a period change resets a
+its frame and index checks are idle before that. The misaligned check runs from reset. Neither ``cfg_enable`` nor a period change resets a
 frame. Bank control counts the beats of each lane's frame and compares every lane's marker with lane 0.
 The lane itself keeps a 128-bit record of the bin indices seen in its frame.
 
@@ -272,7 +272,7 @@ other index reads 0. All counters reset to 0 and wrap modulo 2^32.
    =======  =============  ============================================================================
    Address  Name           Fields
    =======  =============  ============================================================================
-   0x100    PERIODS        [31:0] periods ended and converted since reset
+   0x100    PERIODS        [31:0] periods ended since reset, counted at the ending boundary, wrapping
    0x104    RESTARTS       [31:0] periods discarded by a trim restart since reset
    0x108    FRAME          [19:0] frame count of the open period (0 when none is open), [24] a period is
                            open, [25] active bank, [26] conversion busy or pending, [27] frames are

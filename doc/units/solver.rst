@@ -248,9 +248,15 @@ Whenever the solver needs a word, these cases can occur:
    status word                   bin word                word read, period dropped, wait for a start
    ============================  ======================  ==============================================
 
-A start word at the first read of bin 0 is the expected one and is read. A dropped period is counted in ``PERIODS_DROPPED``, gives no
-``result_valid`` and leaves the result bus unchanged. Operations still in the multiply-add when a period
-is dropped are discarded.
+A start word at the first read of bin 0 is the expected one and is read.
+
+A clk_spec reset empties the FIFO and stops the converter, so the words that a fit still needs will never
+come. While ``partner_reset`` (the clk_spec reset as seen in clk_fit) is high, the solver drops a fit whose
+status word it has not yet read, in the first cycle of the reset that it sees, and then waits for a start
+word. A fit that has read its status word needs no more words, and it finishes and delivers its result.
+
+A dropped period is counted in ``PERIODS_DROPPED``, gives no ``result_valid`` and leaves the result bus
+unchanged. Operations still in the multiply-add when a period is dropped are discarded.
 
 Results and timing
 ^^^^^^^^^^^^^^^^^^
@@ -302,7 +308,7 @@ Status window
 
 The FP32 words read as zero until the first result after reset. After that they show the state of the
 fit, which is the final value of the last result until the next start word and the running value during a
-fit.
+fit. A dropped fit leaves no final value, so from the drop until the next start word they read as zero.
 
 Ports
 ^^^^^
@@ -314,6 +320,7 @@ Ports
    ======================  =====  =========  =======================================================
    clk                     1      in         clk_fit, gated
    reset                   1      in         clk_fit reset, synchronous, active high
+   partner_reset           1      in         clk_spec reset as seen in clk_fit, active high
    read_valid              1      in         FIFO word available
    read_data               46     in         FIFO word
    read_ready              1      out        word taken when ``read_valid`` is also high
