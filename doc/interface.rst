@@ -370,7 +370,8 @@ domain and are cleared only when both fast resets overlap. They are unknown afte
    ==============  ================  ============================================================
    0x300           SOLVER_STATE      ``[0]`` a period is being fitted, ``[1]`` solver busy,
                                      ``[14:8]`` bin of the issue in progress (``16·LANES`` in the
-                                     final pass)
+                                     final pass, and after a dropped fit the bin at which it was
+                                     dropped, until the next start word)
    0x304           FIT_TIME          ``[23:0]`` clk_fit cycles of the last complete fit,
                                      saturating
    0x308           PERIODS_FITTED    ``[15:0]`` results delivered, wrapping

@@ -288,7 +288,8 @@ Status window
    Word    Address  Name                Content
    ======  =======  ==================  =============================================================
    0       0x300    SOLVER_STATE        bit 0 a period is being fitted, bit 1 ``busy``, ``[14:8]`` the
-                                        bin ``j`` of the issue in progress (``M`` in the final pass)     
+                                        bin ``j`` of the issue in progress (``M`` in the final pass,
+                                        the bin of the drop after a dropped fit)
    1       0x304    FIT_TIME            ``[23:0]`` cycles of the last complete fit, saturating
    2       0x308    PERIODS_FITTED      ``[15:0]`` results delivered, wrapping
    3       0x30C    PERIODS_DROPPED     ``[15:0]`` periods dropped, wrapping
