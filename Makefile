@@ -250,6 +250,7 @@ include l5/bench.mk
 include 1g25/1g25.mk
 include mend/mend.mk
 include mend/bench.mk
+include accuracy/accuracy.mk
 include scripts/handoff.mk
 
 # The 1.1 ECO's stages run at the thread count of run 14. The variable is private, so that a 1.0 stage that

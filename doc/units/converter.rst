@@ -218,9 +218,11 @@ The gains of the two vectoring passes differ, so the quotient is corrected by th
 ``gamma`` is the unsigned Q1.11 weight. It is 0 when ``power_zero`` or ``cross_zero`` is set. Otherwise it
 is 2048 when ``t >= 2``, because the magnitudes then already show a coherence of at least 1.
 
-Over inputs of every magnitude the three results lie within 0.71 LSB of the exact values (phase 0.71,
-log gain ratio 0.64, weight 0.57), output rounding included. The log gain ratio keeps this accuracy over
-power ratios from 10^−6 to 10^6.
+Over inputs of every magnitude the three results lie within 0.72 LSB of the exact values (phase 0.72,
+log gain ratio 0.65, weight 0.58), output rounding included. The worst errors over corner inputs, fine
+sweeps of angle, power ratio and coherence, and 2·10^9 random inputs are 0.7144, 0.6448 and 0.5740 LSB
+(``make accuracy_converter``). The log gain ratio keeps this accuracy up to its limits of −32768 and
+32767, reached at power ratios of about 1/8.9·10^6 and 8.9·10^6.
 
 Output words
 ^^^^^^^^^^^^

@@ -154,7 +154,8 @@ The reciprocal seed ``r0 = seed(D)`` is formed from the bits of ``D`` without an
 the exponent field of ``D`` and ``i`` its mantissa bits ``[22:16]`` (0 to 127), let
 ``q = floor((131072 + K) / (2·K))`` with ``K = 257 + 2i``, which lies between 128 and 255. The seed has
 sign 0, exponent field ``(253 − E_d) mod 256`` and mantissa ``{q[6:0], 16'b0}``, so ``r0`` is within
-about 2^-8 of ``1/d``. Steps 7 to 9 refine it to ``r0·(1 + e + e²)``, whose error is ``e³``. The sign of
+0.0056 (about 2^-7.5) of ``1/d`` over every mantissa. Steps 7 to 9 refine it to ``r0·(1 + e + e²)``, whose
+error is ``e³``, at most 1.75·10^-7 (2.3·10^-7 with the rounding of the three steps). The sign of
 ``D`` is ignored. Because ``w ≥ 0`` and ``P`` stays positive definite, ``d ≥ 1``.
 
 A bin of zero weight gives ``c = 0``, so it changes neither ``P`` nor ``θ``.
@@ -195,8 +196,14 @@ with an exponent field above 150 and −32768 otherwise.
 The delay is the phase slope per bin, ``θp1·2^-s``, in phase units per bin. ``θg1`` is not corrected
 and goes to the status window only. ``result_coherence_sum`` is the weight sum of each overlap.
 
-With every input exact, the results match a weighted least-squares fit in double precision, rounded to
-an integer, within 2 units for weights down to 1/2048.
+With every input exact, the results lie within 2 units of a weighted least-squares fit in double
+precision through the same unwrapped phases, log gain ratios and weights, rounding included, when every
+weight is at least 1/2 and the phases and log gain ratios lie within about 500 units RMS of their fitted
+lines. Wider spreads give larger differences from the FP32 rounding, about 4 units at 1,000 units RMS and
+7 at 2,000. Smaller weight sums leave a bias of the prior beyond its first-order correction: with every
+weight at 1/2048 and the bins exactly on lines of up to 8,000 units per bin, the phase differs by up to 12
+units at ``LANES = 4`` and 51 at ``LANES = 5``. A fit that rests on a few weak bins of scattered phase can
+differ by hundreds of units. ``make accuracy_solver`` measures these cases.
 
 Interleave and word flow
 ^^^^^^^^^^^^^^^^^^^^^^^^
