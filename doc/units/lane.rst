@@ -282,8 +282,8 @@ other index reads 0. All counters reset to 0 and wrap modulo 2^32.
                            of the last period that ended (0 until one has ended)
    0x114    LANE_ERRORS    [31:0] lane error events
    0x118    SATURATIONS    [31:0] saturated lane beats
-   0x11C    LANE_FLAGS     [LANES−1:0] lanes with an error in the open period, [LANES+7:8] lanes with an
-                           error in the last period that ended
+   0x11C    LANE_FLAGS     [LANES−1:0] lanes with a lane error in the open period, [LANES+7:8] lanes with
+                           a lane error in the last period that ended
    =======  =============  ============================================================================
 
 ``LAST_PERIOD`` and the upper field of ``LANE_FLAGS`` show the converter's status fields, so they change
