@@ -95,8 +95,11 @@ reason = "status words held in each fast domain's read register until the next r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.*"]
-reason = "configuration values and the read address, held in pclk under a pending request and loaded by the fast domain after the synchronized request"
+from = ["u_regfile.enable_reg", "u_regfile.period_log2[*]_reg", "u_regfile.shift[*]_reg", "u_regfile.settle_frames[*]_reg",
+  "u_regfile.update_enable_reg", "u_regfile.coherence_min[*]_reg", "u_regfile.closure_max[*]_reg",
+  "u_regfile.min_frames[*]_reg", "u_regfile.step_delay[*]_reg", "u_regfile.step_phase[*]_reg", "u_regfile.step_gain[*]_reg",
+  "u_regfile.spec_read_address[*]_reg", "u_regfile.fit_read_address[*]_reg"]
+reason = "configuration fields of both fast domains and the two status read addresses, held in pclk under a pending request and loaded by the fast domain after the synchronized request"
 
 # APB inputs that the register file does not use
 [[allow]]
