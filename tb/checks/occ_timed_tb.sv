@@ -47,6 +47,7 @@ module occ_timed_probe #(
   localparam real SELECT_GUARD = 200.0;
 
   int errors = 0;
+  bit known = 0;
   bit armed = 0;
   bit last_func = 0;
   real last_edge = 0.0;
@@ -119,6 +120,8 @@ module occ_timed_probe #(
     if (clk !== 1'b0 && clk !== 1'b1) begin
       if (segment != IDLE)
         miss($sformatf("clock is %b", clk));
+      known = 0;
+      armed = 0;
     end else begin
       kind = kind_of(segment, clk);
       same_mode = (segment == FUNC) == last_func;
@@ -143,7 +146,10 @@ module occ_timed_probe #(
             widen(low_min[kind], low_max[kind], phase);
         end
       end
-      armed = 1;
+      // A phase is judged only between edges from a known level, so the settling of the clock from X at
+      // the start of the simulation is not taken for a phase.
+      armed = known;
+      known = 1;
       last_func = segment == FUNC;
 
       // insertion delay from the source edge
