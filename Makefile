@@ -317,15 +317,25 @@ check_floorplan:
 	@test -f $(CHECK_DB) || { echo "No database at $(CHECK_DB)"; exit 1; }
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl
 
-# Spoil a copy of the database and expect the check to fail on it.
+# Spoil two copies of the database, one floorplan and one halo, and expect the check to fail on each
+# with the verdicts that the spoil breaks.
 check_floorplan_fails:
 	@test -f $(CHECK_DB) || { echo "No database at $(CHECK_DB)"; exit 1; }
-	CHECK_DB=$(CHECK_DB) SPOILED_DB=$(RESULTS)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
-	@if CHECK_DB=$(RESULTS)/spoiled.odb $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the spoiled floorplan, as it must"; \
-	fi
+	@mkdir -p $(LOGS)
+	@for spoil in floorplan halo; do \
+	  echo "== check_floorplan on the $$spoil spoil"; \
+	  CHECK_DB=$(CHECK_DB) SPOIL=$$spoil SPOILED_DB=$(RESULTS)/spoiled_$$spoil.odb \
+	    $(OPENROAD) $(SCRIPTS_DIR)/spoil_floorplan.tcl; \
+	  if CHECK_DB=$(RESULTS)/spoiled_$$spoil.odb $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl \
+	    | tee $(LOGS)/check_floorplan_$$spoil.log; then \
+	    echo "check_floorplan passed the $$spoil spoil"; exit 1; \
+	  fi; \
+	done
+	@for expected in floorplan:"macro placement" floorplan:"pin sides" halo:"macro keep-outs"; do \
+	  grep -q "^FAIL $${expected#*:}:" $(LOGS)/check_floorplan_$${expected%%:*}.log \
+	    || { echo "check_floorplan did not fail $${expected#*:} on the $${expected%%:*} spoil"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on both spoils, each with its verdict, as it must"
 
 # Continuous integration: the benches of every configuration (1.0 with its mutants and coverage, the 1.1
 # bench on the patched copy, the derivative's, the grade's and those of 1.2 and 2.1 with their mutants and
@@ -362,7 +372,7 @@ ci_layout_1_0:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory BUILD=build/ci scan_stitch \
 	&& signoff run signoff/$(DESIGN).toml --early build/ci/results/3_4_scan_stitch.odb --out build/ci/early \
-	&& $(MAKE) --no-print-directory BUILD=build/ci CHECK_DB=build/ci/results/3_1_global_place.odb check_floorplan \
+	&& $(MAKE) --no-print-directory BUILD=build/ci CHECK_DB=build/ci/results/3_3_detail_place.odb check_floorplan \
 	  check_floorplan_fails; status=$$?; \
 	echo "ci_layout_1_0 took $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -370,7 +380,7 @@ ci_layout_l5:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory l5_scan_stitch \
 	&& signoff run signoff/$(DESIGN)_l5.toml --early build/l5/results/3_4_scan_stitch.odb --out build/l5/early \
-	&& $(MAKE) --no-print-directory CHECK_DB=build/l5/results/3_1_global_place.odb l5_check_floorplan \
+	&& $(MAKE) --no-print-directory CHECK_DB=build/l5/results/3_3_detail_place.odb l5_check_floorplan \
 	  l5_check_floorplan_fails; status=$$?; \
 	echo "ci_layout_l5 took $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -378,7 +388,7 @@ ci_layout_1g25:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory 1g25_scan_stitch \
 	&& signoff run signoff/$(DESIGN)_1g25.toml --early build/1g25/results/3_4_scan_stitch.odb --out build/1g25/early \
-	&& $(MAKE) --no-print-directory CHECK_DB=build/1g25/results/3_1_global_place.odb 1g25_check_floorplan \
+	&& $(MAKE) --no-print-directory CHECK_DB=build/1g25/results/3_3_detail_place.odb 1g25_check_floorplan \
 	  1g25_check_floorplan_fails; status=$$?; \
 	echo "ci_layout_1g25 took $$(( $$(date +%s) - start )) s"; exit $$status
 

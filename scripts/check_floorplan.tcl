@@ -111,15 +111,15 @@ dict for {lane positions} $lane_x {
 verdict "macro placement" [expr {[llength $wrong] == 0 && [llength $macros] == 4 * $lanes + 1}] \
   [expr {[llength $wrong] ? [join $wrong "; "] : "[llength $macros] macros upright, pins facing their channels"}]
 
-# Global placement leaves cells off the rows and partly over blockages, so cells in the halos are
-# judged only once the placement is legal.
+# Cells in the halos are judged only on a legal placement, so a database with a cell off its site
+# fails the keep-out verdict instead of passing unjudged.
 set row_origin [[lindex [$block getRows] 0] getOrigin]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set legal 1
+set off_site {}
 foreach cell $cells {
   set location [$cell getLocation]
   if {[$cell getPlacementStatus] eq "UNPLACED" || ([lindex $location 0] - [lindex $row_origin 0]) % $site != 0} {
-    set legal 0
+    set off_site [$cell getName]
     break
   }
 }
@@ -127,7 +127,7 @@ foreach cell $cells {
 # halos kept free by blockages and cells
 set halo [expr {round($macro_halo * $dbu)}]
 set missing {}
-set intruders 0
+set intruders {}
 foreach inst $macros {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $halo}]
@@ -144,18 +144,25 @@ foreach inst $macros {
   if {!$covered} {
     lappend missing [$inst getName]
   }
+  if {$off_site ne ""} continue
   foreach cell $cells {
-    if {!$legal} continue
     set cell_box [$cell getBBox]
     set cx [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
     set cy [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
     if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
-      incr intruders
+      lappend intruders "[$cell getName] by [$inst getName]"
     }
   }
 }
-verdict "macro keep-outs" [expr {[llength $missing] == 0 && $intruders == 0}] \
-  "[llength $missing] macros without a halo blockage, [expr {$legal ? "$intruders cells inside a halo" : "cells not judged before legalization"}]"
+if {$off_site ne ""} {
+  set cell_detail "cells not judged, $off_site is off its site"
+} elseif {[llength $intruders]} {
+  set cell_detail "[llength $intruders] cells inside a halo: [join [lrange $intruders 0 4] {, }]"
+} else {
+  set cell_detail "0 cells inside a halo"
+}
+verdict "macro keep-outs" [expr {[llength $missing] == 0 && $off_site eq "" && [llength $intruders] == 0}] \
+  "[llength $missing] macros without a halo blockage, $cell_detail"
 
 # pin sides and layers
 set left [$die xMin]
@@ -250,13 +257,54 @@ set loose 0
 set tied 0
 set pulse_gates 0
 set open_pulse_gates 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Follow scan_en from its port through the buffers and inverters that buffer_ports and repair_design
+# put on it, the clock controllers' own cells aside. A scan enable counts only on a net of that tree
+# that carries scan_en after an even number of inversions.
+set scan_enable_nets [dict create]
+set tree_cells 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net inverted
+  if {[dict exists $scan_enable_nets [$net getName]]} continue
+  dict set scan_enable_nets [$net getName] $inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match u_occ_* [$inst getName]]} {
+      continue
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set flip 0
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set flip 1
+    } else {
+      continue
+    }
+    incr tree_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] [expr {$inverted ^ $flip}]]
+      }
+    }
+  }
+}
+
+proc on_scan_enable {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::scan_enable_nets [$net getName]]} {
+    return 0
+  }
+  return [expr {![dict get $::scan_enable_nets [$net getName]]}]
+}
+
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master] && ![regexp {^u_occ_(spec|fit)\.} [$inst getName]]} {
     lappend plain [$inst getName]
   }
-  if {[string match SDFH* $master] && ([[$inst findITerm SE] getNet] ne $scan_enable || [[$inst findITerm SI] getNet] eq "NULL")} {
+  if {[string match SDFH* $master] && (![on_scan_enable [$inst findITerm SE]] || [[$inst findITerm SI] getNet] eq "NULL")} {
     incr loose
   }
   if {[string match ICG* $master]} {
@@ -280,7 +328,7 @@ foreach inst $cells {
   }
 }
 verdict "scan flops" [expr {[llength $plain] == 0 && $loose == 0 && $tied == 0 && $pulse_gates == 2 && $open_pulse_gates == 0}] \
-  "[llength $plain] plain flops outside the clock controllers, $loose scan flops off scan_en, $tied clock gates with a tied test enable, $open_pulse_gates of $pulse_gates pulse gates not tied low"
+  "[llength $plain] plain flops outside the clock controllers, $loose scan flops off scan_en and its $tree_cells buffers and inverters, $tied clock gates with a tied test enable, $open_pulse_gates of $pulse_gates pulse gates not tied low"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed > 0} {

@@ -335,7 +335,7 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four parts side by side: the benches (`signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the 1.1 bench on the patched copy, and the derivative's and the grade's benches with their mutants and coverage), and for each of 1.0, the derivative and the grade the flow through scan stitching, `signoff run --early` on the stitched database, and the floorplan check on the placed database, which must also fail on a spoiled copy |
+| `make ci` | The test command, in four parts side by side: the benches (`signoff run signoff/band_aligner.toml --only lock,design,bench,mutants,coverage`, the 1.1 bench on the patched copy, and the derivative's and the grade's benches with their mutants and coverage), and for each of 1.0, the derivative and the grade the flow through scan stitching, `signoff run --early` on the stitched database, and the floorplan check on the legal placed database (`3_3_detail_place.odb`), which must also fail on two spoiled copies, one with a turned macro and a moved pin and one with a cell in a macro's halo |
 | `make flow` | Synthesis through detailed placement into `build/flow/`, with the timing summary and the layout picture |
 | `make back_end` | Scan stitching, clock trees, routing, the ECO, fill, the final views and the timing views |
 | `make handoff` | Collects the 1.0 GDS, LEF, Liberty, netlist, SPEF and SDC in `build/flow/handoff/` |
@@ -353,7 +353,7 @@ command, which is the project's sign-off.
 | `make clock_pictures` | Draws the two fast clock trees from the final database |
 | `make clock_trace_1_1` | Lines up every clk_fit sink's arrival and clock path in 1.0 and 1.1, and the trunk's coupling in both extractions |
 | `make redo_<stage>`, `make redo_eco_<stage>` | Runs a stage and every later one again |
-| `make check_floorplan` | Holds the placed database to the floorplan targets |
+| `make check_floorplan`, `make check_floorplan_fails` | Holds the legal placed database to the floorplan and scan targets, and expects the check to fail on both spoiled copies |
 
 Each stage saves its checkpoint in `build/flow/results/` (1.1: `build/eco/results/`, the derivative:
 `build/l5/results/`, the grade: `build/1g25/results/`) and is redone only when the content of its inputs
