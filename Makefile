@@ -257,11 +257,38 @@ include scripts/handoff.mk
 # an ECO stage asks for keeps its own count.
 $(ECO_STAMPS)/%: private FLOW_THREADS := 8
 
-# Clock insertion and skew, SLVT share and utilization on the final database
+# Clock insertion and skew in every mode, each measured in a session of its own with the mode's
+# constraints, then SLVT share and utilization, on the final database with its extracted parasitics.
+# TARGETS_DB and TARGETS_SPEF name another database; an empty TARGETS_SPEF estimates the wires from the
+# placement.
+TARGET_MODES := func shift capture
+TARGETS_DB ?= $(RESULTS)/final.odb
+TARGETS_SPEF ?= $(RESULTS)/final.spef
 .PHONY: targets
 targets:
-	@test -f $(RESULTS)/final.odb || { echo "No final database at $(RESULTS)/final.odb"; exit 1; }
-	$(OPENROAD) scripts/targets.tcl
+	@test -f $(TARGETS_DB) || { echo "No database at $(TARGETS_DB)"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $(foreach mode,$(TARGET_MODES),$(REPORTS)/targets_$(mode).txt)
+	@for mode in $(TARGET_MODES); do \
+	  echo "== targets: $$mode mode, log in $(LOGS)/targets_$$mode.log"; \
+	  TARGETS_MODE=$$mode TARGETS_SDC=$(CONSTRAINTS)/$(DESIGN)_$$mode.sdc TARGETS_DB=$(TARGETS_DB) \
+	    TARGETS_SPEF=$(TARGETS_SPEF) $(OPENROAD) $(SCRIPTS_DIR)/clock_targets.tcl > $(LOGS)/targets_$$mode.log 2>&1 \
+	    || { tail -3 $(LOGS)/targets_$$mode.log; echo "The $$mode mode was not measured"; }; \
+	done
+	TARGETS_DB=$(TARGETS_DB) TARGETS_MODES="$(TARGET_MODES)" $(OPENROAD) $(SCRIPTS_DIR)/targets.tcl
+
+# Cut one register's clock pin in a copy of the database and expect the targets to fail on it, with
+# reports and logs apart from the real ones.
+.PHONY: targets_fails
+targets_fails:
+	@test -f $(TARGETS_DB) || { echo "No database at $(TARGETS_DB)"; exit 1; }
+	TARGETS_DB=$(TARGETS_DB) SPOILED_DB=$(RESULTS)/spoiled_clock_pin.odb $(OPENROAD) $(SCRIPTS_DIR)/spoil_clock_pin.tcl
+	@if $(MAKE) --no-print-directory TARGETS_DB=$(RESULTS)/spoiled_clock_pin.odb REPORTS=$(REPORTS)/spoiled_clock_pin \
+	    LOGS=$(LOGS)/spoiled_clock_pin targets; then \
+	  echo "targets passed a register with its clock pin cut"; exit 1; \
+	else \
+	  echo "targets failed on a register with its clock pin cut, as it must"; \
+	fi
 
 # Idle-to-full standard-cell power ratio, from two windows of the workload run at the typical corner
 .PHONY: power_ratio

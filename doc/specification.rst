@@ -196,23 +196,23 @@ Budgets
 
 .. table:: Timing and power budgets
 
-   =========================  ===================================================================
+   =========================  =============================================================================
    Budget                     Value
-   =========================  ===================================================================
+   =========================  =============================================================================
    Setup uncertainty          3% of each period
    Hold uncertainty           10 ps
    Bin input delay            355 ps, so the lane's input register sits at the west edge
    Trim output delay          400 ps, so the trim flops sit at the east edge
    APB input/output delay     4.0 ns
    Scan data delay            4.0 ns against scan_clk
-   Insertion delay            350 ps from each clock port, by level in the clock tree section
-   Skew per domain            80 ps, macro clock pins included
+   Insertion delay            350 ps from each clock port in every mode, by level in the clock tree section
+   Skew per domain            80 ps in every mode, macro clock pins included
    SLVT share                 at most 28% of cells
    Idle power                 standard cells at most 15% of full load at the typical corner
    Static IR drop             2% per rail, with 2.5 mW per 128x64 macro and 1 mW for the FIFO
    Fit time                   at most 60% of a 256-frame period (15,700 clk_fit cycles)
    Throughput                 LANES bins per clk_spec cycle, sustained
-   =========================  ===================================================================
+   =========================  =============================================================================
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 

@@ -67,8 +67,8 @@ been signed off.
 
 | Target | Limit | 1.0 (run 13) | 1.1 (run 14) | Source |
 |---|---|---|---|---|
-| Insertion delay from the port, SS | 350 ps | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | clk_spec 309.8, clk_fit 276.2, pclk 156.1 ps | make targets |
-| Skew per domain, macro pins included, SS | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | the same | make targets |
+| Insertion delay from the port, SS, functional mode | 350 ps in every mode | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | clk_spec 309.8, clk_fit 276.2, pclk 156.1 ps | make targets |
+| Skew per domain, macro pins included, SS, functional mode | 80 ps in every mode | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | the same | make targets |
 | Setup, every mode, SS | 0 ns | +5.3 ps (func and capture), shift +5.47 ns | +5.3 ps (func and capture), shift +5.47 ns | sign-off slack |
 | Hold, every mode, FF | 0 ns | +5.1 ps in func, shift and capture | +5.1 ps in func, shift and capture | sign-off slack |
 | Slew, capacitance | Liberty and 0.32 ns | pass | pass | sign-off electrical |
@@ -125,8 +125,8 @@ derivative (release 2.0)" gives its pins, clocks, power and what differs from 1.
 | Setup, every mode, SS | 0 ns | +5.007 ps (func and capture), shift +5.42 ns | +5.075 ps | sign-off slack |
 | Hold, every mode, FF | 0 ns | +4.718 ps (capture), shift +4.788 ps, func +5.574 ps | +0.908 ps | sign-off slack |
 | Port registers from their clock's mean | 5% of the period, 44.4 ps | clk_spec 27.7 ps at SS | pass | sign-off clocks |
-| Insertion delay, SS | 350 ps | clk_spec 312.5, clk_fit 293.2, pclk 131.3 ps | 340.3, 301.7, 127.3 ps | make targets |
-| Skew, SS | 80 ps | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps | 65.0, 60.1, 5.5 ps | make targets |
+| Insertion delay, SS, functional mode | 350 ps in every mode | clk_spec 312.5, clk_fit 293.2, pclk 131.3 ps | 340.3, 301.7, 127.3 ps | make targets |
+| Skew, SS, functional mode | 80 ps in every mode | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps | 65.0, 60.1, 5.5 ps | make targets |
 | SLVT share, utilization | 28%, 70% | 7.9%, 57.7% (157,490 cells) | 6.1%, 58.1% (158,949 cells) | make targets |
 | Static IR drop | 2% per rail | VDD 1.85%, VSS 1.10%, estimate | pass | sign-off ir |
 | Total power, full load, TT | none set | 250.94 mW, estimate | 251.64 mW | sign-off power |
@@ -347,7 +347,7 @@ command, which is the project's sign-off.
 | `make 1g25_four_state`, `make 1g25_occ_capture`, `make 1g25_occ_timed`, `make 1g25_scan_shift`, `make 1g25_targets` | The grade's own checks at its periods |
 | `make 1g25_measure MEASURE_BUILD=<build>` | Failing clk_spec paths of a routed database by unit and class under the grade's constraints (run 21: `build/eco`, release 1.1) |
 | `make stage_keys` | Prints the content key of every stage of both releases |
-| `make targets`, `make power_ratio`, `make four_state`, `make occ_capture`, `make occ_timed`, `make scan_shift`, `make check_handoff_sdc` | The own checks one at a time; each `_fails` target must fail on a spoiled input |
+| `make targets` (insertion and skew in the func, shift and capture modes, SLVT share, utilization), `make power_ratio`, `make four_state`, `make occ_capture`, `make occ_timed`, `make scan_shift`, `make check_handoff_sdc` | The own checks one at a time; each `_fails` target must fail on a spoiled input |
 | `make bench_long`, `make bench_probe`, `make eco_bench_probe` | The bench runs that are too long for the sign-off bench's time-out (runs/long-bench.rst), and the 1.1 probe runs across the counters' top |
 | `make eco_unit_cones` | Bank control synthesized alone, 1.0 and 1.1, with the cells of the counters' next-state cones |
 | `make clock_pictures` | Draws the two fast clock trees from the final database |
