@@ -60,6 +60,9 @@ if {![llength [all_clocks]]} {
 set domain_of_net [dict create]
 proc net_domain {net trail} {
   global domain_of_net roots
+  if {![llength $net] || $net eq "NULL"} {
+    error "[lindex $trail end] has no clock net above it"
+  }
   set name [get_full_name $net]
   if {[dict exists $domain_of_net $name]} {
     return [dict get $domain_of_net $name]
@@ -90,7 +93,7 @@ proc net_domain {net trail} {
     if {[llength $inputs] != 1} {
       error "$cell_name ($master) on the clock path of [lindex $trail 0] is no buffer, inverter or clock gate"
     }
-    set domain [net_domain [get_nets -of_objects [lindex $inputs 0]] [concat $trail $cell_name]]
+    set domain [net_domain [get_nets -quiet -of_objects [lindex $inputs 0]] [concat $trail $cell_name]]
   }
   dict set domain_of_net $name $domain
   return $domain
@@ -115,15 +118,11 @@ foreach domain $domains {
 }
 dict for {name pin} $sinks {
   if {[string match u_occ_* $name]} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net] || $net eq "NULL"} {
-    error "$name is on no net"
-  }
-  set domain [net_domain $net [list $name]]
-  set clocks [get_property $pin clocks]
+  set domain [net_domain [get_nets -quiet -of_objects $pin] [list $name]]
+  set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
   set expected [dict get $expected_clocks $mode $domain]
-  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $expected} {
-    error "$name of the $domain domain is reached by [llength $clocks] clocks ([join [lmap clock $clocks {get_full_name $clock}] {, }]), expected $expected alone"
+  if {$clocks ne [list $expected]} {
+    error "$name of the $domain domain is reached by [llength $clocks] clocks ($clocks), expected $expected alone"
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
