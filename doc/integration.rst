@@ -23,6 +23,44 @@ description (sections "Bin lanes" and "Register map"). The figures of this guide
 Release 2.0, the five-lane derivative, is a layout of its own with five bin lanes. Its views, pins,
 clocks, power and sign-off are in section "Five-lane derivative (release 2.0)".
 
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 and 2.1 are releases 1.1 and 2.0 with two mends (specification, section "Releases 1.2 and
+2.1"). GOOD_FRAMES reads zero after an applied update. After a clk_spec reset cuts a fit, the solver
+drops it as soon as it sees the reset, so SOLVER_STATE bits 0 and 1 fall and clk_fit's root gate can
+close, and its FP32 words read zero until the next start word (interface description, sections
+"Register map" and "Resets"). Ports, pins, outline, registers, modes, constraints and the test protocol
+are those of 1.1 and 2.0, so the other sections of this guide hold for them as written. Each is a new
+layout by the flow of the release that it mends, so the figures below replace those of 1.1 and 2.0 where
+they differ. ``make signoff_1_2`` and ``make signoff_2_1`` write the hand-off views to
+``build/1_2/handoff/`` and ``build/2_1/handoff/``, each with its own manifest, in the form of section
+"Hand-off views".
+
+.. table:: Layout figures of releases 1.2 and 2.1 (run 23, SS unless stated)
+
+   ================================  ===================================  ===================================
+   Figure                            1.2                                  2.1
+   ================================  ===================================  ===================================
+   Standard cells, SLVT share        135,614, 5.8%                        157,946, 8.2%
+   Insertion, func, max              clk_spec 344.0, clk_fit 278.7,       clk_spec 307.0, clk_fit 288.6,
+                                     pclk 146.2 ps                        pclk 127.7 ps
+   Insertion, shift, max             clk_spec 322.5, clk_fit 286.2,       clk_spec 315.6, clk_fit 296.8,
+                                     pclk 192.1 ps (scan_clk)             pclk 262.3 ps (scan_clk)
+   Insertion, capture, max           clk_spec 348.8, clk_fit 313.0,       clk_spec 340.3, clk_fit 322.9,
+                                     pclk 192.1 ps (scan_clk)             pclk 262.3 ps (scan_clk)
+   Skew, every mode                  64.1, 40.6, 11.3 ps                  61.5, 44.8, 6.9 ps
+   Setup, hold at sign-off           +4.849 ps, +4.94 ps                  SETUP_HOLD_2_1
+   Power, full load, TT              205.40 mW, estimate                  POWER_2_1
+   Idle-to-full standard cells, TT   1.5%, estimate                       IDLE_2_1
+   Static IR drop                    VDD 1.34%, VSS 1.31%, estimate       IR_2_1
+   ================================  ===================================  ===================================
+
+The mean clock arrival that the hand-off constraints state follows each layout's tree, so the SDC of
+each release must be read with its own views. 1.2's clk_spec tree is about 30 ps later than 1.0's (the
+hand-off's mean arrival in func at SS is 280.2 ps, against 249.6 ps), from a repair buffer on the clk_spec
+port net ahead of the controller's mode mux.
+
 Hand-off views
 --------------
 

@@ -807,8 +807,8 @@ setup uncertainty of 24 ps (3%) and a hold uncertainty of 10 ps, the bin and tri
 fit time of at most 14,150 clk_fit cycles and the outline's aspect of 1.4 to 1.6. The testbench is the
 1.1 testbench, run at ``+period_ns=0.8``.
 
-Its sources are the 1.1 sources (``make 1g25_source`` writes them to ``build/1g25/src``, with the
-period of clk_spec set to 0.8 ns in the copy's design file), its mode constraints are the 1.0 files with
+Its sources are the 1.1 sources with the mend of releases 1.2 and 2.1 (``make 1g25_source`` writes them
+to ``build/1g25/src``, with the period of clk_spec set to 0.8 ns in the copy's design file), its mode constraints are the 1.0 files with
 the clk_spec period, uncertainty and bounds of the grade (``1g25/constraints.patch``), and ``make
 1g25_<stage>`` runs the flow on them with the patches and settings of section "Flow of the grade".
 

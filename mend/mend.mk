@@ -24,7 +24,7 @@ KEY_2_1_source := $(call key,$(BASE_FILES) $(R21_PATCHES),2.1 source)
 
 # Copy the sources and apply a release's patches in order: target stamp, source folder, patches.
 define mend_source
-	@echo "== $(notdir $(2)) source"
+	@echo "== source copy in $(2)"
 	@rm -rf $(2) && mkdir -p $(2) $(dir $(1))
 	@cp -r rtl tb macros design.json $(2)/
 	@for patch in $(3); do \
