@@ -50,10 +50,10 @@ they differ. ``make signoff_1_2`` and ``make signoff_2_1`` write the hand-off vi
    Insertion, capture, max           clk_spec 348.8, clk_fit 313.0,       clk_spec 340.3, clk_fit 322.9,
                                      pclk 192.1 ps (scan_clk)             pclk 262.3 ps (scan_clk)
    Skew, every mode                  64.1, 40.6, 11.3 ps                  61.5, 44.8, 6.9 ps
-   Setup, hold at sign-off           +4.849 ps, +4.94 ps                  SETUP_HOLD_2_1
-   Power, full load, TT              205.40 mW, estimate                  POWER_2_1
-   Idle-to-full standard cells, TT   1.5%, estimate                       IDLE_2_1
-   Static IR drop                    VDD 1.34%, VSS 1.31%, estimate       IR_2_1
+   Setup, hold at sign-off           +4.849 ps, +4.94 ps                  +5.096 ps, +4.709 ps
+   Power, full load, TT              205.40 mW, estimate                  251.45 mW, estimate
+   Idle-to-full standard cells, TT   1.5%, estimate                       1.5%, estimate
+   Static IR drop                    VDD 1.34%, VSS 1.31%, estimate       VDD 1.57%, VSS 1.09%, estimate
    ================================  ===================================  ===================================
 
 The mean clock arrival that the hand-off constraints state follows each layout's tree, so the SDC of

@@ -257,13 +257,13 @@ standard-cell area without macros, taps or fill.
    * - `23-mend-releases`_
      - e772705 (layouts), 5035cf4 (1.2 sign-off configuration)
      - Releases 1.2 and 2.1: new layouts of 1.1 and 2.0 with the good-frame and dropped-fit mends, through hand-off views, sign-off and own checks
-     - 1.2: +4.8 (flow), +4.849 (sign-off); 2.1: +5.1 (flow), SETUP21 (sign-off)
+     - 1.2: +4.8 (flow), +4.849 (sign-off); 2.1: +5.1 (flow), +5.096 (sign-off)
      - 0
-     - 1.2: +4.94; 2.1: HOLD21 (sign-off, FF)
+     - 1.2: +4.94; 2.1: +4.709 (sign-off, FF)
      - 0
      - 0 at sign-off (the flow's router count keeps the 27 grid-via markers, as in 1.0)
      - 1.2: 135,614; 2.1: 157,946
-     - 1.2: 16,975.7; 2.1: CELLAREA21
+     - 1.2: 16,975.7; 2.1: 19,479.4
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst

@@ -31,12 +31,12 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
 | 1.2 | not released | 23 | not signed off: every check of the first full run but rtl passed, and no full run has yet judged its final configuration (`signoff/band_aligner_1_2.toml`, signoff/pending) | 1.1 with the GOOD_FRAMES and dropped-fit mends, a new layout by the 1.0 flow scripts |
-| 2.1 | RELEASE_2_1 | 23 | SIGNOFF_2_1 (`signoff/band_aligner_2_1.toml`) | 2.0 with the same mends, a new layout by the derivative's flow |
+| 2.1 | RELEASE_2_1 | 23 | SIGNOFF PASS with `--record` (`signoff/band_aligner_2_1.toml`), 28 passed; `--release` not yet run | 2.0 with the same mends, a new layout by the derivative's flow |
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
 | 2.0 | b2707ec | 19, rebuilt in run 20 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
-**Status: STATUS_LINE** The release figures below
+**Status: signed off, releases 1.0, 1.1, 2.0 and 2.1. Release 1.2 is laid out and passes every own check, and its sign-off is open (rtl, signoff/pending).** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
 ([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst)) rebuilt 1.0 from an empty build
 in a clean clone of commit 09f48a7, whose Makefile pins each release's thread count, with a plain `make
@@ -61,7 +61,9 @@ df36eaa, whose stage keys are b2707ec's, in a clean clone with an empty build fo
 `--record` and every own check passed in that one make, runs/signoff.csv unchanged, netlist and DEF
 equal to run 19's byte for byte, and `--release` passed on its build (29 passed, record 22 of 22).
 Run 23 ([runs/23-mend-releases.rst](runs/23-mend-releases.rst)) laid out releases 1.2 and 2.1 from
-empty build folders at e772705 and signed them off (RUN23_SIGNOFF).
+empty build folders at e772705. 2.1 gave SIGNOFF PASS with `--record` (28 passed) and passed every own check
+in the same make. 1.2 passed every own check, and every sign-off check of its first full run but rtl; no
+full run has yet judged its final configuration.
 [signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every commit
 of runs 19 to 23 (`make stage_keys`), and so are the derivative's stage keys, whose flow copy the scripts'
 changes of run 23 leave as it is.
@@ -138,25 +140,25 @@ derivative (release 2.0)" gives its pins, clocks, power and what differs from 1.
 | Figure | Limit or plan | 2.1 (run 23) | Runs 19 and 20 (release 2.0) | Run 15 | Source |
 | --- | --- | --- | --- | --- | --- |
 | Outline | 52% of cells and macros, about 3:2 | the same | core 170.424 x 255.420 um, die 174.744 x 259.740 um (45,388 um²), aspect 1.486 | the same | sign-off goals |
-| Routing | no overflow, no violation | ROUTING_2_1 | 0 overflow, 0 router violations at sign-off, 768,754 um | 0, 0, 761,790 um | sign-off routing |
-| Setup, every mode, SS | 0 ns | SETUP_2_1 | +5.007 ps (func and capture), shift +5.42 ns | +5.075 ps | sign-off slack |
-| Hold, every mode, FF | 0 ns | HOLD_2_1 | +4.718 ps (capture), shift +4.788 ps, func +5.574 ps | +0.908 ps | sign-off slack |
-| Port registers from their clock's mean | 5% of the period, 44.4 ps | PORT_2_1 | clk_spec 27.7 ps at SS | pass | sign-off clocks |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations at sign-off, 766,163 um | 0 overflow, 0 router violations at sign-off, 768,754 um | 0, 0, 761,790 um | sign-off routing |
+| Setup, every mode, SS | 0 ns | +5.096 ps (func and capture), shift +5.45 ns | +5.007 ps (func and capture), shift +5.42 ns | +5.075 ps | sign-off slack |
+| Hold, every mode, FF | 0 ns | +4.709 ps in func, shift and capture | +4.718 ps (capture), shift +4.788 ps, func +5.574 ps | +0.908 ps | sign-off slack |
+| Port registers from their clock's mean | 5% of the period, 44.4 ps | clk_spec 28.5 ps at SS | clk_spec 27.7 ps at SS | pass | sign-off clocks |
 | Insertion delay, SS, functional mode | 350 ps in every mode | clk_spec 307.0, clk_fit 288.6, pclk 127.7 ps | clk_spec 312.5, clk_fit 293.2, pclk 131.3 ps | 340.3, 301.7, 127.3 ps | make targets |
 | Insertion delay, SS, shift (scan_clk) | 350 ps | clk_spec 315.6, clk_fit 296.8, pclk 262.3 ps | not measured | not measured | make targets |
 | Insertion delay, SS, capture | 350 ps | clk_spec 340.3, clk_fit 322.9, pclk 262.3 ps | not measured | not measured | make targets |
 | Skew, SS, functional mode | 80 ps in every mode | clk_spec 61.5, clk_fit 44.8, pclk 6.9 ps, the same in shift and capture | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps | 65.0, 60.1, 5.5 ps | make targets |
 | SLVT share, utilization | 28%, 70% | 8.2%, 57.8% (157,946 cells) | 7.9%, 57.7% (157,490 cells) | 6.1%, 58.1% (158,949 cells) | make targets |
-| Static IR drop | 2% per rail | IR_2_1 | VDD 1.85%, VSS 1.10%, estimate | pass | sign-off ir |
-| Total power, full load, TT | none set | POWER_2_1 | 250.94 mW, estimate | 251.64 mW | sign-off power |
-| Idle-to-full standard-cell power, TT | at most 15% | IDLE_2_1 | 1.6%, estimate | pass | make power_ratio |
+| Static IR drop | 2% per rail | VDD 1.57%, VSS 1.09%, estimate | VDD 1.85%, VSS 1.10%, estimate | pass | sign-off ir |
+| Total power, full load, TT | none set | 251.45 mW, estimate | 250.94 mW, estimate | 251.64 mW | sign-off power |
+| Idle-to-full standard-cell power, TT | at most 15% | 1.5% (1.090 of 71.232 mW), estimate | 1.6%, estimate | pass | make power_ratio |
 | Throughput, fit time | 5 bins per cycle, 15,700 cycles | 5.000, 13,544 | 5.000, 13,544 | the same | bench test=workload |
 | Bench, coverage, mutants | pass | pass, lines 98.74%, branches 97.65%, 29 of 30 | pass, lines 98.88%, branches 97.79%, 29 of 30 | pass, 98.88%, 29 of 30 | sign-off bench, coverage, mutants |
 | Controller capture, zero delay and routed | exactly 2 pulses | pass, pass | pass, pass | pass, pass | make occ_capture, occ_timed |
 | Known outputs after reset | no X | none, on the RTL and the synthesized netlist | none, on the RTL and the synthesized netlist | none | make l5_four_state |
-| Scan shift | every chain | SCAN_2_1 | 8 of 8 chains, 14,278 flops; in the make of run 20 (run 19: alone after its make) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
-| Hand-off SDC read alone | no source outside, no error, nothing unconstrained | HSDC_2_1 | pass in func, shift and capture | pass | make check_handoff_sdc |
-| Sign-off | SIGNOFF PASS | SIGNOFF_2_1 | SIGNOFF PASS, 28 passed, with every own check in the make of run 20; `--release` SIGNOFF PASS, 29 passed, in both runs | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
+| Scan shift | every chain | 8 of 8 chains, 14,279 flops of the final netlist | 8 of 8 chains, 14,278 flops; in the make of run 20 (run 19: alone after its make) | 8 of 8 chains, 14,268 flops | make l5_scan_shift |
+| Hand-off SDC read alone | no source outside, no error, nothing unconstrained | pass in func, shift and capture | pass in func, shift and capture | pass | make check_handoff_sdc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 28 passed, with every own check in the same make | SIGNOFF PASS, 28 passed, with every own check in the make of run 20; `--release` SIGNOFF PASS, 29 passed, in both runs | SIGNOFF FAIL on `rtl` alone | make signoff_l5 |
 
 The worst setup paths are the lanes' product paths from the input data registers, whose clock gate on
 the free branch lands late, and the release signs off at the flow's own 5 ps setup margin. The run
@@ -300,7 +302,7 @@ built (J1, J9); the derivative's best tree and the ECO margins in the grade's fl
 parts side by side, 27.7 minutes with the grade (J4); and the grade's RTL freeze, as the 1.1 RTL with no
 patch, so the die area (39,016 um²) can join its limits.
 
-Closed in run 23: the two faults of releases 1.1 and 2.0 (GOOD_FRAMES after an applied update, and a
+Closed in run 23: release 2.1, signed off with every own check passed; the two faults of releases 1.1 and 2.0 (GOOD_FRAMES after an applied update, and a
 fit cut by rst_spec_n that never ended), mended in one patch and laid out again as releases 1.2 and 2.1,
 each with tests that fail on the released sources; the grade's source copy takes the same patch.
 Insertion and skew are judged in every mode with its own constraints (`make targets`), the register
