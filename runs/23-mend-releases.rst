@@ -123,6 +123,10 @@ Insertion still meets its 350 ps in every mode, with 1.2 ps to spare in capture:
 Release 2.1
 -----------
 
+``make signoff_2_1`` gave SIGNOFF PASS with ``--record`` (28 passed; setup +5.096 ps, hold +4.709 ps,
+clk_spec port skew 28.5 ps, VDD drop 1.57%, 251.45 mW at TT), and every own check passed in the same make.
+Its rows are in ``runs/signoff.csv`` at e7c59e1. ``--release`` has not run on it.
+
 Seconds per stage:
 
 .. code-block:: text

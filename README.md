@@ -31,7 +31,7 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
 | 1.2 | not released | 23 | not signed off: every check of the first full run but rtl passed, and no full run has yet judged its final configuration (`signoff/band_aligner_1_2.toml`, signoff/pending) | 1.1 with the GOOD_FRAMES and dropped-fit mends, a new layout by the 1.0 flow scripts |
-| 2.1 | RELEASE_2_1 | 23 | SIGNOFF PASS with `--record` (`signoff/band_aligner_2_1.toml`), 28 passed; `--release` not yet run | 2.0 with the same mends, a new layout by the derivative's flow |
+| 2.1 | e7c59e1 | 23 | SIGNOFF PASS with `--record` (`signoff/band_aligner_2_1.toml`), 28 passed; `--release` not yet run | 2.0 with the same mends, a new layout by the derivative's flow |
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
 | 2.0 | b2707ec | 19, rebuilt in run 20 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
