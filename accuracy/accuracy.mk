@@ -9,7 +9,7 @@ ACCURACY_DIR := accuracy
 ACCURACY_RUN := $(ACCURACY_DIR)/run.sh
 ACCURACY_MODELS := tb/model/model_lane_pkg.sv tb/model/model_converter_pkg.sv tb/model/model_fp32_pkg.sv \
   tb/model/model_solver_pkg.sv
-ACCURACY_VERILATOR := verilator --binary -j 1 -Wno-fatal -Wno-lint -Wno-style \
+ACCURACY_VERILATOR := verilator --binary -j 1 -Wno-fatal -Wno-lint -Wno-style -I$(CURDIR)/accuracy \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
 # converter, bounds of doc/units/converter.rst
@@ -53,7 +53,7 @@ $(ACCURACY_BUILD)/lanes%/band_aligner_pkg.sv: rtl/band_aligner_pkg.sv
 
 define accuracy_build
 $(ACCURACY_BUILD)/lanes%/$(1)/$(1)_accuracy: $(ACCURACY_BUILD)/lanes%/band_aligner_pkg.sv $(ACCURACY_MODELS) \
-    $(ACCURACY_DIR)/$(1)_accuracy.sv
+    $(ACCURACY_DIR)/$(1)_accuracy.sv $(ACCURACY_DIR)/random.svh
 	@mkdir -p $$(@D)
 	@echo "== accuracy: building the $(1) measurement at LANES $$*"
 	@$(ACCURACY_VERILATOR) --Mdir $$(@D) --top-module $(1)_accuracy -o $(1)_accuracy \

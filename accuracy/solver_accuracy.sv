@@ -60,19 +60,7 @@ module solver_accuracy;
   real spread;
   int slope_limit;
 
-  // splitmix64
-  function automatic longint unsigned next_random();
-    longint unsigned z;
-    random_state = random_state + 64'h9E3779B97F4A7C15;
-    z = random_state;
-    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
-    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
-    return z ^ (z >> 31);
-  endfunction
-
-  function automatic real uniform();
-    return real'(next_random() >> 11) / 9007199254740992.0;
-  endfunction
+  `include "random.svh"
 
   // integer from low to high
   function automatic int uniform_integer(int low, int high);
