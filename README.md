@@ -17,11 +17,13 @@ ECO on the 1.0 layout, and release 2.0 is the five-lane derivative of 1.1, a lay
 update, and the solver drops a fit that a clk_spec reset has cut, so that it stops and clk_fit's root
 gate can close (specification, section "Engineering changes").
 
-![Final placement of release 1.1 (run 14) without fill, standard cells coloured by unit, the 16 accumulator macros in four lane rows and the FIFO macro east of them, pin sides marked](doc/layout_1_1.png)
+![Final placement of release 1.2 (run 23) without fill, standard cells coloured by unit, the 16 accumulator macros in four lane rows and the FIFO macro east of them, pin sides marked](doc/layout_1_2.png)
 
-The picture is scripts/layout_picture.py on run 14's 1.1 final DEF; [doc/layout.png](doc/layout.png) is
-the same drawing of 1.0 (run 13, drawn again byte for byte from run 15's rebuild), and
-[doc/layout_l5.png](doc/layout_l5.png) that of the derivative (run 19's final DEF, which run 20's equals byte for byte). The fast clock trees of run 13,
+The picture is scripts/layout_picture.py on run 23's 1.2 final DEF (build of e772705);
+[doc/layout_1_1.png](doc/layout_1_1.png) is the same drawing of 1.1 (run 14),
+[doc/layout.png](doc/layout.png) that of 1.0 (run 13, drawn again byte for byte from run 15's rebuild),
+[doc/layout_2_1.png](doc/layout_2_1.png) that of 2.1 (run 23) and [doc/layout_l5.png](doc/layout_l5.png)
+that of 2.0 (run 19's final DEF, which run 20's equals byte for byte). The fast clock trees of run 13,
 one colour for each level from the controller (black) to the leaves: [clk_spec](doc/clock_tree_spec.png)
 and [clk_fit](doc/clock_tree_fit.png) (`make clock_pictures`). The ECO leaves the trees' cells and
 wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_fit sink (run 16).
@@ -132,10 +134,12 @@ the flow patches (specification, section "Flow of the derivative"). Run 19 is th
 signoff_l5` in a clean clone of 86d5f54 with an empty build folder, at eight threads, signed off at
 3f60a36 (which changes only `signoff/pending`), with its rows recorded in b2707ec. Run 20 rebuilt it
 from an empty build folder at df36eaa in one make and repeated every figure below, which are the
-figures of runs 19 and 20, with run 15's beside them. The integration guide's section "Five-lane
-derivative (release 2.0)" gives its pins, clocks, power and what differs from 1.0.
+figures of runs 19 and 20, with run 15's beside them. Release 2.1 is the same flow on the mended sources
+(`build/2_1`), and its column comes from run 23's build of e772705, signed off with its rows at e7c59e1.
+The integration guide's section "Five-lane derivative (release 2.0)" gives its pins, clocks, power and
+what differs from 1.0, and section "Releases 1.2 and 2.1" what 2.1 changes.
 
-![Final placement of the five-lane derivative (run 19) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_l5.png)
+![Final placement of release 2.1 (run 23) without fill, standard cells coloured by unit, the 20 accumulator macros in five lane rows and the FIFO macro east of them, pin sides marked](doc/layout_2_1.png)
 
 | Figure | Limit or plan | 2.1 (run 23) | Runs 19 and 20 (release 2.0) | Run 15 | Source |
 | --- | --- | --- | --- | --- | --- |
