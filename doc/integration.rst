@@ -509,6 +509,11 @@ every macro clock pin of the domain (flow report on the final database, ``report
    pclk      187     120.3       131.3       11.0       56.3        65.1        8.8        350 / 80
    ========  ======  ==========  ==========  =========  ==========  ==========  =========  ===========
 
+In shift and capture the trees keep their skew. At SS the highest insertion in shift is 315.5 ps on
+clk_spec, 296.1 ps on clk_fit and 157.3 ps on the pclk flops, all from ``scan_clk``, and in capture 347.3 ps
+on clk_spec, 327.0 ps on clk_fit and 157.3 ps on the pclk flops (``make targets`` on run 24's rebuild, the
+same figures in functional mode as above). The test integration guide tabulates every release.
+
 The port budgets count from the mean clock arrival at the registers, as in 1.0 (section "Port timing by
 mode"). The hand-off SDC files of release 2.0 give each delay as a plain number against the port's
 clock, from these means (``handoff`` stage, one session for each mode and corner):

@@ -471,32 +471,38 @@ on the same database.
 Every tree is within its budgets of 350 ps insertion and 80 ps skew at SS. The macro clock pins arrive
 between 10.3 ps before and 25.6 ps after the mean register arrival of their domain at SS. In capture
 the fast clocks pass the pulse gate and the test mux as well, so they arrive 31 to 32 ps later at SS
-than in functional mode. The flow report of run 13 measured the functional mode only.
+than in functional mode.
 
 ``make targets`` measures every mode, each with its own constraints: the arrivals from the clock port
 in force in that mode (scan_clk in shift, and for the pclk flops in capture) at every register and macro
 clock pin below each controller or the pclk mux. It judges each against the budgets.
 
-.. table:: Insertion and skew by mode at SS on releases 1.2 and 2.1 (run 23, make targets), in ps
+.. table:: Maximum insertion by mode and skew at SS on every release (make targets, runs 23 and 24), in ps
 
-   =======  ========  ==========  =====  =====  =====  ==========  =====  =====  =====
-   Mode     Domain    1.2 clock   min    max    skew   2.1 clock   min    max    skew
-   =======  ========  ==========  =====  =====  =====  ==========  =====  =====  =====
-   func     clk_spec  clk_spec    280.0  344.0  64.1   clk_spec    245.5  307.0  61.5
-   func     clk_fit   clk_fit     238.1  278.7  40.6   clk_fit     243.8  288.6  44.8
-   func     pclk      pclk        134.9  146.2  11.3   pclk        120.7  127.7  6.9
-   shift    clk_spec  scan_clk    258.4  322.5  64.1   scan_clk    254.1  315.6  61.5
-   shift    clk_fit   scan_clk    245.6  286.2  40.6   scan_clk    252.1  296.8  44.8
-   shift    pclk      scan_clk    180.8  192.1  11.3   scan_clk    255.4  262.3  6.9
-   capture  clk_spec  clk_spec    284.7  348.8  64.1   clk_spec    278.8  340.3  61.5
-   capture  clk_fit   clk_fit     272.4  313.0  40.6   clk_fit     278.1  322.9  44.8
-   capture  pclk      scan_clk    180.8  192.1  11.3   scan_clk    255.4  262.3  6.9
-   =======  ========  ==========  =====  =====  =====  ==========  =====  =====  =====
+   =======  ========  ========  =====  =====  =====  =====  =====
+   Mode     Domain    Clock     1.0    1.1    1.2    2.0    2.1
+   =======  ========  ========  =====  =====  =====  =====  =====
+   func     clk_spec  clk_spec  309.8  309.8  344.0  312.5  307.0
+   func     clk_fit   clk_fit   274.1  276.2  278.7  293.2  288.6
+   func     pclk      pclk      156.1  156.1  146.2  131.3  127.7
+   shift    clk_spec  scan_clk  319.5  319.6  322.5  315.5  315.6
+   shift    clk_fit   scan_clk  283.9  285.9  286.2  296.1  296.8
+   shift    pclk      scan_clk  241.8  241.8  192.1  157.3  262.3
+   capture  clk_spec  clk_spec  343.2  343.2  348.8  347.3  340.3
+   capture  clk_fit   clk_fit   308.7  310.7  313.0  327.0  322.9
+   capture  pclk      scan_clk  241.8  241.8  192.1  157.3  262.3
+   skew     clk_spec            63.5   63.5   64.1   58.7   61.5
+   skew     clk_fit             39.4   39.4   40.6   50.2   44.8
+   skew     pclk                14.1   14.1   11.3   11.0   6.9
+   =======  ========  ========  =====  =====  =====  =====  =====
 
-Each domain keeps its skew in every mode, since the modes differ only above the controllers. In 1.2 the
+Each domain keeps its skew in every mode, since the modes differ only above the controllers. Capture
+adds each controller's pulse gate and test mux, 33 to 35 ps on 1.0, 1.1, 2.0 and 2.1. In 1.2 the
 functional clk_spec path carries a repair buffer on the port net ahead of the mode mux (28.4 ps at SS)
-that the capture path does not, so capture is only 4.8 ps later than func there, and it meets the 350 ps
-budget with 1.2 ps to spare.
+that the capture path does not, so capture is only 4.8 ps later than func there, and it meets the 350
+ps budget with 1.2 ps to spare. 2.0's clk_spec capture figure leaves 2.7 ps. The 1.2 and 2.1 figures
+come from run 23's builds, the others from run 24's rebuilds, whose functional figures equal those of
+runs 13, 14 and 19.
 
 Test timing at sign-off
 -----------------------

@@ -264,6 +264,16 @@ standard-cell area without macros, taps or fill.
      - 0 at sign-off (the flow's router count keeps the 27 grid-via markers, as in 1.0)
      - 1.2: 135,614; 2.1: 157,946
      - 1.2: 16,975.7; 2.1: 19,479.4
+   * - `24-clock-targets-by-mode`_
+     - 6f7f9ab (1.2 sign-off), 473429d (rebuilds of 1.0, 1.1 and 2.0)
+     - Release 1.2 signed off; 1.0, 1.1 and 2.0 rebuilt from an empty build, insertion and skew measured in every mode
+     - 1.2: +4.849; 1.0: +5.275 (sign-off)
+     - 0
+     - 1.2: +4.94; 1.0: +5.122 (sign-off, FF)
+     - 0
+     - 0 at sign-off
+     - 1.0: 134,527; 1.1: 134,617; 2.0: 157,490
+     - 1.0: 16,901 (sign-off)
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -287,3 +297,4 @@ standard-cell area without macros, taps or fill.
 .. _21-grade-paths-synthesis-outline: 21-grade-paths-synthesis-outline.rst
 .. _22-grade-first-pass: 22-grade-first-pass.rst
 .. _23-mend-releases: 23-mend-releases.rst
+.. _24-clock-targets-by-mode: 24-clock-targets-by-mode.rst

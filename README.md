@@ -32,13 +32,13 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 
 | Release | Commit | Run | Sign-off | What it is |
 |---|---|---|---|---|
-| 1.2 | not released | 23 | not signed off: every check of the first full run but rtl passed, and no full run has yet judged its final configuration (`signoff/band_aligner_1_2.toml`, signoff/pending) | 1.1 with the GOOD_FRAMES and dropped-fit mends, a new layout by the 1.0 flow scripts |
+| 1.2 | 6f7f9ab | 23, signed off in run 24 | SIGNOFF PASS with `--record` (`signoff/band_aligner_1_2.toml`), 28 passed; `--release` not yet run | 1.1 with the GOOD_FRAMES and dropped-fit mends, a new layout by the 1.0 flow scripts |
 | 2.1 | e7c59e1 | 23 | SIGNOFF PASS with `--record` (`signoff/band_aligner_2_1.toml`), 28 passed; `--release` not yet run | 2.0 with the same mends, a new layout by the derivative's flow |
 | 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
 | 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
 | 2.0 | b2707ec | 19, rebuilt in run 20 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
-**Status: signed off, releases 1.0, 1.1, 2.0 and 2.1. Release 1.2 is laid out and passes every own check, and its sign-off is open (rtl, signoff/pending).** The release figures below
+**Status: signed off, releases 1.0, 1.1, 1.2, 2.0 and 2.1.** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
 ([runs/15-five-lane-first-pass.rst](runs/15-five-lane-first-pass.rst)) rebuilt 1.0 from an empty build
 in a clean clone of commit 09f48a7, whose Makefile pins each release's thread count, with a plain `make
@@ -64,11 +64,13 @@ df36eaa, whose stage keys are b2707ec's, in a clean clone with an empty build fo
 equal to run 19's byte for byte, and `--release` passed on its build (29 passed, record 22 of 22).
 Run 23 ([runs/23-mend-releases.rst](runs/23-mend-releases.rst)) laid out releases 1.2 and 2.1 from
 empty build folders at e772705. 2.1 gave SIGNOFF PASS with `--record` (28 passed) and passed every own check
-in the same make. 1.2 passed every own check, and every sign-off check of its first full run but rtl; no
-full run has yet judged its final configuration.
-[signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every commit
-of runs 19 to 23 (`make stage_keys`), and so are the derivative's stage keys, whose flow copy the scripts'
-changes of run 23 leave as it is.
+in the same make. 1.2 passed every own check, and every sign-off check of its first full run but rtl.
+Run 24 ([runs/24-clock-targets-by-mode.rst](runs/24-clock-targets-by-mode.rst)) ran `make signoff_1_2`
+on that build at 6f7f9ab: SIGNOFF PASS with `--record` (28 passed) and every own check passed in the
+same make, with runs/signoff.csv unchanged. It also rebuilt 1.0, 1.1 and 2.0 from an empty build folder
+and measured their insertion and skew in every mode (`make targets`), with every figure within its
+budget. [signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every
+commit of runs 19 to 24 (`make stage_keys`), and so are the derivative's stage keys.
 
 **In progress: the 1.25 GHz speed grade** (section below). Run 21 set its plan, synthesis, outline and
 grid, and run 22, its first full pass, reached detailed routing and the routed ECO; the grade has not
@@ -79,9 +81,9 @@ been signed off.
 | Target | Limit | 1.0 (run 13) | 1.1 (run 14) | 1.2 (run 23) | Source |
 |---|---|---|---|---|---|
 | Insertion delay from the port, SS, func | 350 ps | clk_spec 309.8, clk_fit 274.1, pclk 156.1 ps | clk_spec 309.8, clk_fit 276.2, pclk 156.1 ps | clk_spec 344.0, clk_fit 278.7, pclk 146.2 ps | make targets |
-| Insertion, SS, shift (scan_clk at each domain's sinks) | 350 ps | not measured | not measured | clk_spec 322.5, clk_fit 286.2, pclk 192.1 ps | make targets |
-| Insertion, SS, capture | 350 ps | not measured | not measured | clk_spec 348.8, clk_fit 313.0, pclk 192.1 ps | make targets |
-| Skew per domain, macro pins included, SS, every mode | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps (func) | the same (func) | clk_spec 64.1, clk_fit 40.6, pclk 11.3 ps | make targets |
+| Insertion, SS, shift (scan_clk at each domain's sinks) | 350 ps | clk_spec 319.5, clk_fit 283.9, pclk 241.8 ps (run 24) | clk_spec 319.6, clk_fit 285.9, pclk 241.8 ps (run 24) | clk_spec 322.5, clk_fit 286.2, pclk 192.1 ps | make targets |
+| Insertion, SS, capture | 350 ps | clk_spec 343.2, clk_fit 308.7, pclk 241.8 ps (run 24) | clk_spec 343.2, clk_fit 310.7, pclk 241.8 ps (run 24) | clk_spec 348.8, clk_fit 313.0, pclk 192.1 ps | make targets |
+| Skew per domain, macro pins included, SS, every mode | 80 ps | clk_spec 63.5, clk_fit 39.4, pclk 14.1 ps | the same | clk_spec 64.1, clk_fit 40.6, pclk 11.3 ps | make targets |
 | Setup, every mode, SS | 0 ns | +5.3 ps (func and capture), shift +5.47 ns | +5.3 ps (func and capture), shift +5.47 ns | +4.849 ps (func and capture), shift +5.464 ns | sign-off slack |
 | Hold, every mode, FF | 0 ns | +5.1 ps in func, shift and capture | +5.1 ps in func, shift and capture | +4.94 ps in func, shift and capture | sign-off slack |
 | Slew, capacitance | Liberty and 0.32 ns | pass | pass | pass | sign-off electrical |
@@ -102,7 +104,7 @@ been signed off.
 | ECO: cells added | at most 180 | | 90 | | sign-off frozen |
 | ECO: cells removed | 0 | | 0 | | sign-off frozen |
 | ECO: nets rerouted | at most 430 | | 233 | | sign-off frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not signed off: SIGNOFF FAIL on rtl alone in the first full run, rtl 7 of 7 since (signoff/pending) | make signoff (runs 14, 16 and 17), make signoff_1_2 (run 23) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 passed, with every own check in the same make (run 24) | make signoff (runs 14, 16 and 17), make signoff_1_2 (run 24) |
 
 The 1.0 column of the own checks repeats run 13's figures, which runs 14 and 16 measured again on the
 same database, and run 16 measured the 1.1 column again on a rebuilt 1.1 database. Run 17 measured
@@ -114,13 +116,16 @@ they are estimates. The ECO limits are twice the plan's estimates (specification
 changes"). The frozen check compares cells with signal pins, so the 376 fill cells that the ECO took
 out beside the new cells, and the fill that it put in the gaps, are not in its figures.
 
-The 1.2 column comes from run 23's build at e772705, whose stage keys the later commits of the run leave
-as they are. Its insertion and skew are measured in every mode, each with its own constraints. Those of
-1.0 and 1.1 were measured in the functional mode only, and their databases were not rebuilt in run 23,
-so their shift and capture figures are open. 1.2's clk_spec tree is about 30 ps later than 1.0's: the
-tree stage's timing repair put a BUFx2 on the clk_spec port net ahead of the controller's mode mux,
-which adds 28.4 ps to the functional path only, and capture meets its 350 ps with 1.2 ps to spare (run
-23's record).
+The 1.2 column comes from run 23's build at e772705, whose stage keys the later commits leave as they
+are, signed off in run 24 at 6f7f9ab. Insertion and skew are measured in every mode, each with its own
+constraints. Run 24 rebuilt 1.0 and 1.1 from an empty build and measured their shift and capture
+figures, with functional figures and cell counts equal to runs 13 and 14. In 1.0 and 1.1, capture
+adds the controller's pulse gate and test mux, 33 to 35 ps, to each fast tree. 1.2's clk_spec tree is about 30
+ps later than 1.0's in func: the tree stage's timing repair put a BUFx2 on the clk_spec port net ahead
+of the controller's mode mux, which adds 28.4 ps to the functional path only, so its capture figure is
+only 4.8 ps above its functional one and meets the 350 ps with 1.2 ps to spare (run 23's record).
+In shift and capture, scan_clk reaches 1.0's pclk flops 49.7 ps later than 1.2's (241.8 against 192.1
+ps); the paths were not compared.
 
 ## Five-lane derivative (release 2.0)
 
@@ -149,9 +154,9 @@ what differs from 1.0, and section "Releases 1.2 and 2.1" what 2.1 changes.
 | Hold, every mode, FF | 0 ns | +4.709 ps in func, shift and capture | +4.718 ps (capture), shift +4.788 ps, func +5.574 ps | +0.908 ps | sign-off slack |
 | Port registers from their clock's mean | 5% of the period, 44.4 ps | clk_spec 28.5 ps at SS | clk_spec 27.7 ps at SS | pass | sign-off clocks |
 | Insertion delay, SS, functional mode | 350 ps in every mode | clk_spec 307.0, clk_fit 288.6, pclk 127.7 ps | clk_spec 312.5, clk_fit 293.2, pclk 131.3 ps | 340.3, 301.7, 127.3 ps | make targets |
-| Insertion delay, SS, shift (scan_clk) | 350 ps | clk_spec 315.6, clk_fit 296.8, pclk 262.3 ps | not measured | not measured | make targets |
-| Insertion delay, SS, capture | 350 ps | clk_spec 340.3, clk_fit 322.9, pclk 262.3 ps | not measured | not measured | make targets |
-| Skew, SS, functional mode | 80 ps in every mode | clk_spec 61.5, clk_fit 44.8, pclk 6.9 ps, the same in shift and capture | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps | 65.0, 60.1, 5.5 ps | make targets |
+| Insertion delay, SS, shift (scan_clk) | 350 ps | clk_spec 315.6, clk_fit 296.8, pclk 262.3 ps | clk_spec 315.5, clk_fit 296.1, pclk 157.3 ps (run 24) | not measured | make targets |
+| Insertion delay, SS, capture | 350 ps | clk_spec 340.3, clk_fit 322.9, pclk 262.3 ps | clk_spec 347.3, clk_fit 327.0, pclk 157.3 ps (run 24) | not measured | make targets |
+| Skew, SS | 80 ps in every mode | clk_spec 61.5, clk_fit 44.8, pclk 6.9 ps, the same in shift and capture | clk_spec 58.7, clk_fit 50.2, pclk 11.0 ps, the same in shift and capture (run 24) | 65.0, 60.1, 5.5 ps (func) | make targets |
 | SLVT share, utilization | 28%, 70% | 8.2%, 57.8% (157,946 cells) | 7.9%, 57.7% (157,490 cells) | 6.1%, 58.1% (158,949 cells) | make targets |
 | Static IR drop | 2% per rail | VDD 1.57%, VSS 1.09%, estimate | VDD 1.85%, VSS 1.10%, estimate | pass | sign-off ir |
 | Total power, full load, TT | none set | 251.45 mW, estimate | 250.94 mW, estimate | 251.64 mW | sign-off power |
@@ -316,22 +321,21 @@ solver's accuracy from measurements that `make accuracy` repeats, the clock rang
 that they left to guess. The timed capture check no longer takes the start-up settling of a clock from X
 for a runt.
 
-Open after run 23:
+Closed in run 24: release 1.2's sign-off (SIGNOFF PASS with `--record` and every own check in one make
+at 6f7f9ab, once the pending row that rtl no longer needed was gone), and insertion and skew in the
+shift and capture modes on rebuilt layouts of 1.0, 1.1 and 2.0, each mode with its own constraints.
 
-- Insertion and skew in the shift and capture modes on the layouts of 1.0, 1.1 and 2.0, whose databases
-  were not rebuilt in this run (`make signoff` and `make signoff_l5` rebuild them, about 3.5 h each);
-  their functional figures stand.
-- 1.2's clk_spec insertion in capture is 348.8 ps against 350 ps. The repair buffer on the clk_spec port
-  net costs the functional path 28.4 ps; the 1.0 flow scripts, which 1.2 runs as they are, leave repair
-  buffers on clock nets.
-- Release 1.2's sign-off: its first full run with `--record` passed every check but rtl, which found 32
-  registers unproved through the linear divisor's bit 31 (signoff/pending). The configuration lists that
-  bit under `[[retimed]]` since 5035cf4, and rtl then passed (7 of 7), but both later full runs were
-  ended by the kernel for lack of memory beside the other jobs of run 23, so no full run has judged the
-  final configuration. `make signoff_1_2` on its saved build does it.
+Open after run 24:
+
+- Capture-mode clk_spec insertion is close to its 350 ps: 348.8 ps in 1.2 and 347.3 ps in 2.0 (343.2
+  in 1.0 and 1.1, 340.3 in 2.1). In 1.2 the repair buffer on the clk_spec port net costs the functional
+  path 28.4 ps; the 1.0 flow scripts, which 1.2 runs as they are, leave repair buffers on clock nets.
 - `signoff run --release` has not run on 1.2 or 2.1.
 - The 1.1 ECO scripts in `eco/` build release 1.1 only. Releases 1.2 and 2.1 do not use them, and
-  `make signoff` still runs them (last run at c831c07, run 17).
+  `make signoff` still runs them (run 24 rebuilt 1.1 with them).
+- Run 24's `make signoff` did not pass in one make: the kernel ended the 1.0 sign-off run and one
+  targets session for lack of memory while two detailed routes ran beside them. `make signoff_1_0`
+  then passed alone on the same build (SIGNOFF PASS, 28 passed, every own check).
 
 Open for the grade:
 
