@@ -93,6 +93,19 @@ in functional mode:
    capture  pclk      scan_clk     187      227.7      241.8      236.8       14.1  pass      pass
    SLVT share of cells 6.7%, utilization 57.2%, standard cells 134,617
 
+The 1.1 chain of the same ``make signoff`` then finished, its sign-off queued behind 1.0's:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 512 s
+   SIGNOFF PASS band_aligner_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   1.1 sign-off took 3597 s
+   1.1: sign-off and own checks passed
+
+Its figures equal 1.0's at sign-off (setup +5.275 ps, hold +5.122 ps), with 205.61 mW, and its 20 rows
+of ``runs/signoff.csv`` were rewritten without a change. ``make signoff`` as a whole still exited with
+an error, since its 1.0 chain had been stopped.
+
 Release 2.0
 -----------
 
@@ -116,9 +129,11 @@ with its reports apart from the make's (``build/l5/reports/run24_early``):
 
 Capture adds 34.8 ps to clk_spec and 33.8 ps to clk_fit, and clk_spec meets its 350 ps with 2.7 ps to
 spare. The sign-off command's mean arrivals of run 19 (258.0 ps in func, 290.5 ps in capture) had put
-it at about 345 ps. The
-derivative's sign-off and own checks in ``make signoff_l5`` were stopped before they finished, so that
-the run could be recorded; release 2.0's sign-off stands on runs 19 and 20.
+it at about 345 ps. In
+``make signoff_l5``, ``make targets`` gave the same figures on the same database, and the four-state
+and zero-delay capture checks passed. The make was then stopped, with its sign-off run six minutes in
+and the timed capture check writing its delays, so that the run could be recorded. Release 2.0's
+sign-off stands on runs 19 and 20.
 
 Summary
 -------

@@ -267,9 +267,9 @@ standard-cell area without macros, taps or fill.
    * - `24-clock-targets-by-mode`_
      - 6f7f9ab (1.2 sign-off), 473429d (rebuilds of 1.0, 1.1 and 2.0)
      - Release 1.2 signed off; 1.0, 1.1 and 2.0 rebuilt from an empty build, insertion and skew measured in every mode
-     - 1.2: +4.849; 1.0: +5.275 (sign-off)
+     - 1.2: +4.849; 1.0 and 1.1: +5.275 (sign-off)
      - 0
-     - 1.2: +4.94; 1.0: +5.122 (sign-off, FF)
+     - 1.2: +4.94; 1.0 and 1.1: +5.122 (sign-off, FF)
      - 0
      - 0 at sign-off
      - 1.0: 134,527; 1.1: 134,617; 2.0: 157,490

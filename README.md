@@ -34,9 +34,9 @@ wires as they are; its new wires beside the clk_fit trunk add 2 ps to every clk_
 |---|---|---|---|---|
 | 1.2 | 6f7f9ab | 23, signed off in run 24 | SIGNOFF PASS with `--record` (`signoff/band_aligner_1_2.toml`), 28 passed; `--release` not yet run | 1.1 with the GOOD_FRAMES and dropped-fit mends, a new layout by the 1.0 flow scripts |
 | 2.1 | e7c59e1 | 23 | SIGNOFF PASS with `--record` (`signoff/band_aligner_2_1.toml`), 28 passed; `--release` not yet run | 2.0 with the same mends, a new layout by the derivative's flow |
-| 1.1 | defe70b | 14, rebuilt in runs 16 and 17 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
-| 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
-| 2.0 | b2707ec | 19, rebuilt in run 20 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
+| 1.1 | defe70b | 14, rebuilt in runs 16, 17 and 24 | SIGNOFF PASS (`signoff/band_aligner_eco.toml`) | 1.0 with saturating LANE_ERRORS and SATURATIONS, as an ECO on the 1.0 database: 90 cells added, none moved or removed, 233 nets routed again |
+| 1.0 | 1504402 | 13, rebuilt in runs 14 to 17 and 24 | SIGNOFF PASS (`signoff/band_aligner.toml`) | The full block from the frozen RTL |
+| 2.0 | b2707ec | 19, rebuilt in runs 20 and 24 | SIGNOFF PASS (`signoff/band_aligner_l5.toml`), with `--release` (29 passed, record 22 of 22) | The five-lane derivative: the 1.1 function at LANES 5 on its own outline, 21 macros |
 
 **Status: signed off, releases 1.0, 1.1, 1.2, 2.0 and 2.1.** The release figures below
 come from runs 13 and 14, and run 16 repeated every one of them at commit 2cc544f. Run 15
@@ -69,7 +69,7 @@ Run 24 ([runs/24-clock-targets-by-mode.rst](runs/24-clock-targets-by-mode.rst)) 
 on that build at 6f7f9ab: SIGNOFF PASS with `--record` (28 passed) and every own check passed in the
 same make, with runs/signoff.csv unchanged. It also rebuilt 1.0, 1.1 and 2.0 from an empty build folder
 and measured their insertion and skew in every mode (`make targets`), with every figure within its
-budget. [signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every
+budget, and signed off 1.0 and 1.1 again (SIGNOFF PASS, every own check passed). [signoff/pending](signoff/pending) is empty. The 1.0 and 1.1 stage keys are unchanged at every
 commit of runs 19 to 24 (`make stage_keys`), and so are the derivative's stage keys.
 
 **In progress: the 1.25 GHz speed grade** (section below). Run 21 set its plan, synthesis, outline and
@@ -335,7 +335,10 @@ Open after run 24:
   `make signoff` still runs them (run 24 rebuilt 1.1 with them).
 - Run 24's `make signoff` did not pass in one make: the kernel ended the 1.0 sign-off run and one
   targets session for lack of memory while two detailed routes ran beside them. `make signoff_1_0`
-  then passed alone on the same build (SIGNOFF PASS, 28 passed, every own check).
+  then passed alone on the same build (SIGNOFF PASS, 28 passed, every own check), and the 1.1 chain of
+  the make passed (SIGNOFF PASS, 29 passed, every own check). Run 17 is the last one-make pass.
+- Run 24 stopped `make signoff_l5` after its targets, four-state and zero-delay capture checks, before its
+  sign-off run ended; release 2.0's sign-off stands on runs 19 and 20.
 
 Open for the grade:
 
