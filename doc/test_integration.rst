@@ -471,7 +471,7 @@ on the same database.
 Every tree is within its budgets of 350 ps insertion and 80 ps skew at SS. The macro clock pins arrive
 between 10.3 ps before and 25.6 ps after the mean register arrival of their domain at SS. In capture
 the fast clocks pass the pulse gate and the test mux as well, so they arrive 31 to 32 ps later at SS
-than in functional mode.
+than in functional mode on the mean, and 33 to 35 ps later at the last sink (table below, 1.2 aside).
 
 ``make targets`` measures every mode, each with its own constraints: the arrivals from the clock port
 in force in that mode (scan_clk in shift, and for the pclk flops in capture) at every register and macro
@@ -496,8 +496,7 @@ clock pin below each controller or the pclk mux. It judges each against the budg
    skew     pclk                14.1   14.1   11.3   11.0   6.9
    =======  ========  ========  =====  =====  =====  =====  =====
 
-Each domain keeps its skew in every mode, since the modes differ only above the controllers. Capture
-adds each controller's pulse gate and test mux, 33 to 35 ps on 1.0, 1.1, 2.0 and 2.1. In 1.2 the
+Each domain keeps its skew in every mode, since the modes differ only above the controllers. In 1.2 the
 functional clk_spec path carries a repair buffer on the port net ahead of the mode mux (28.4 ps at SS)
 that the capture path does not, so capture is only 4.8 ps later than func there, and it meets the 350
 ps budget with 1.2 ps to spare. 2.0's clk_spec capture figure leaves 2.7 ps. The 1.2 and 2.1 figures

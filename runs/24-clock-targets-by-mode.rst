@@ -5,7 +5,9 @@ Run 24 signed off release 1.2 on run 23's build and rebuilt the layouts of relea
 from empty build folders in ``/work/main``, so that ``make targets`` could measure their clock trees in
 the shift and capture modes. The builds started side by side at 22:57 at 473429d: ``make signoff`` (1.0 at
 twelve threads, then the 1.1 ECO at eight) and ``make signoff_l5`` (2.0 at eight). No input of their
-stages changed in the run: ``make stage_keys`` gives the same keys at c831c07 (run 17) and at the head.
+stages changed: ``make stage_keys`` gives the same 1.0 and 1.1 keys at c831c07 (run 17) and at the head,
+and ``git diff df36eaa`` (run 20) shows no change under ``l5/``, ``flow/``, ``rtl/``, ``constraints/``
+and ``macros/`` or in the design file and the 1.1 patch.
 
 Release 1.2
 -----------
