@@ -253,10 +253,6 @@ include mend/bench.mk
 include accuracy/accuracy.mk
 include scripts/handoff.mk
 
-# The 1.1 ECO's stages run at the thread count of run 14. The variable is private, so that a 1.0 stage that
-# an ECO stage asks for keeps its own count.
-$(ECO_STAMPS)/%: private FLOW_THREADS := 8
-
 # Clock insertion and skew in every mode, each measured in a session of its own with the mode's
 # constraints, then SLVT share and utilization, on the final database with its extracted parasitics.
 # TARGETS_DB and TARGETS_SPEF name another database; an empty TARGETS_SPEF estimates the wires from the
@@ -296,14 +292,11 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 power_ratio:
 	python3 scripts/power_ratio.py $(SIGNOFF_CONFIG) $(BUILD)/checks/power_ratio
 
-# Sign-off of both releases. Each chain builds its database and hand-off views, runs the sign-off command in
-# full with --record beside the project's own checks of the targets that the command does not measure, and
-# fails if any part failed. The 1.0 sign-off runs while the 1.1 ECO is built. The two sign-off runs hold a
-# lock in turn, since each writes its rows of runs/signoff.csv.
+# Sign-off of the delivered releases, 1.2 and 2.1 (their chains are in mend/mend.mk). Each chain builds its
+# database and hand-off views, runs the sign-off command in full with --record beside the project's own
+# checks of the targets that the command does not measure, and fails if any part failed. The two sign-off
+# runs hold a lock in turn, since each writes its rows of runs/signoff.csv.
 OWN_CHECKS := targets four_state occ_capture occ_timed scan_shift power_ratio check_handoff_sdc
-ECO_CHECK_VARS := BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SYNTH_NETLIST=$(ECO_RESULTS)/1_synth.v \
-  RTL_DIR=$(ECO_SRC)/rtl OCC_RTL_DIR=$(ECO_SRC)/rtl SCAN_NETLIST=$(ECO_RESULTS)/final.v KIT_LIB_DIR=$(KIT_LIB_DIR) \
-  HANDOFF_DIR=$(ECO_HANDOFF)
 SIGNOFF_LOCK := build/signoff.lock
 
 # Run one release's sign-off: configuration, check folder, own checks, then the make variables of its checks.
@@ -324,18 +317,10 @@ define release_signoff
 	echo "$(5): sign-off and own checks passed"
 endef
 
-.PHONY: signoff_1_0 signoff_1_1
-signoff_1_0: handoff
-	$(call release_signoff,signoff/$(DESIGN).toml,$(BUILD)/checks,$(OWN_CHECKS),SCAN_NETLIST=$(RESULTS)/final.v,1.0)
-
-signoff_1_1: eco_handoff
-	@ln -sfn ../flow/kit $(ECO_BUILD)/kit
-	$(call release_signoff,signoff/$(DESIGN)_eco.toml,$(ECO_BUILD)/checks,$(OWN_CHECKS) eco_bench_probe,$(ECO_CHECK_VARS),1.1)
-
-# Both chains side by side; -k lets one finish when the other fails.
+# Both chains side by side, at seven and eight threads; -k lets one finish when the other fails.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j2 signoff_1_0 signoff_1_1; status=$$?; \
+	$(MAKE) --no-print-directory -k -j2 signoff_1_2 signoff_2_1; status=$$?; \
 	echo "make signoff took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Hold a placed database to the floorplan and scan targets.
@@ -364,52 +349,44 @@ check_floorplan_fails:
 	done
 	@echo "check_floorplan failed on both spoils, each with its verdict, as it must"
 
-# Continuous integration: the benches of every configuration (1.0 with its mutants and coverage, the 1.1
-# bench on the patched copy, the derivative's, the grade's and those of 1.2 and 2.1 with their mutants and
-# coverage), and the flow of each layout through scan stitching with the early sign-off run on the
-# stitched database, whose chains give the scan ports' bounds their paths, and the floorplan check. The
-# four parts run side by side, each in its own build folder, after the copied sources and scripts that
-# two parts share are made, and each early run writes to a folder of its own.
+# Continuous integration: the benches of the delivered releases 1.2 and 2.1 and of the grade, with their
+# mutants and coverage, and the flow of each of their layouts through scan stitching with the early
+# sign-off run on the stitched database, whose chains give the scan ports' bounds their paths, and the
+# floorplan check with its two spoiled copies. The four parts run side by side, each in its own build
+# folder, after the copied sources and scripts that two parts share are made, and each early run writes
+# to a folder of its own.
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS := ci_bench ci_layout_1_0 ci_layout_l5 ci_layout_1g25
+CI_PARTS := ci_bench ci_layout_1_2 ci_layout_2_1 ci_layout_1g25
 .PHONY: ci $(CI_PARTS)
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco_source l5_source l5_scripts 1g25_source 1g25_scripts 1g25_constraints 1_2_source \
-	  2_1_source \
+	$(MAKE) --no-print-directory l5_scripts 1g25_source 1g25_scripts 1g25_constraints 1_2_source 2_1_source \
 	&& $(MAKE) --no-print-directory -j4 --output-sync=target $(CI_PARTS); status=$$?; \
 	echo "make ci took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci_bench:
 	@start=$$(date +%s); \
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) \
-	&& $(MAKE) --no-print-directory eco_source \
-	&& signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench \
-	&& $(MAKE) --no-print-directory l5_source \
-	&& signoff run signoff/$(DESIGN)_l5.toml --only $(SIGNOFF_CHECKS) \
-	&& $(MAKE) --no-print-directory 1g25_source \
-	&& signoff run signoff/$(DESIGN)_1g25.toml --only $(SIGNOFF_CHECKS) \
-	&& $(MAKE) --no-print-directory 1_2_source \
+	$(MAKE) --no-print-directory 1_2_source \
 	&& signoff run signoff/$(DESIGN)_1_2.toml --only $(SIGNOFF_CHECKS) \
 	&& $(MAKE) --no-print-directory 2_1_source \
-	&& signoff run signoff/$(DESIGN)_2_1.toml --only $(SIGNOFF_CHECKS); status=$$?; \
+	&& signoff run signoff/$(DESIGN)_2_1.toml --only $(SIGNOFF_CHECKS) \
+	&& $(MAKE) --no-print-directory 1g25_source \
+	&& signoff run signoff/$(DESIGN)_1g25.toml --only $(SIGNOFF_CHECKS); status=$$?; \
 	echo "ci_bench took $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci_layout_1_0:
+ci_layout_1_2:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory BUILD=build/ci scan_stitch \
-	&& signoff run signoff/$(DESIGN).toml --early build/ci/results/3_4_scan_stitch.odb --out build/ci/early \
-	&& $(MAKE) --no-print-directory BUILD=build/ci CHECK_DB=build/ci/results/3_3_detail_place.odb check_floorplan \
-	  check_floorplan_fails; status=$$?; \
-	echo "ci_layout_1_0 took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory 1_2_scan_stitch \
+	&& signoff run signoff/$(DESIGN)_1_2.toml --early build/1_2/results/3_4_scan_stitch.odb --out build/1_2/early \
+	&& $(MAKE) --no-print-directory 1_2_check_floorplan 1_2_check_floorplan_fails; status=$$?; \
+	echo "ci_layout_1_2 took $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci_layout_l5:
+ci_layout_2_1:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory l5_scan_stitch \
-	&& signoff run signoff/$(DESIGN)_l5.toml --early build/l5/results/3_4_scan_stitch.odb --out build/l5/early \
-	&& $(MAKE) --no-print-directory CHECK_DB=build/l5/results/3_3_detail_place.odb l5_check_floorplan \
-	  l5_check_floorplan_fails; status=$$?; \
-	echo "ci_layout_l5 took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory 2_1_scan_stitch \
+	&& signoff run signoff/$(DESIGN)_2_1.toml --early build/2_1/results/3_4_scan_stitch.odb --out build/2_1/early \
+	&& $(MAKE) --no-print-directory 2_1_check_floorplan 2_1_check_floorplan_fails; status=$$?; \
+	echo "ci_layout_2_1 took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci_layout_1g25:
 	@start=$$(date +%s); \
@@ -429,21 +406,8 @@ clock_pictures:
 	CHECKPOINT=final.odb $(OPENROAD) scripts/clock_tree_edges.tcl
 	klayout -zz -r scripts/clock_tree_picture.py
 
-# Clock arrivals of clk_fit in 1.0 and 1.1, lined up sink by sink and stage by stage, and the coupling of
-# the clk_fit trunk in both extractions: the trace of 1.1's clk_fit insertion (run 16's record).
-.PHONY: clock_trace_1_1
-clock_trace_1_1:
-	@test -f $(RESULTS)/final.odb -a -f $(ECO_RESULTS)/final.odb || { echo "Both final databases are needed"; exit 1; }
-	CLOCK=clk_fit ARRIVALS_OUT=$(REPORTS)/clock_arrivals_clk_fit.txt $(OPENROAD) scripts/clock_arrivals.tcl
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CLOCK=clk_fit ARRIVALS_OUT=$(ECO_REPORTS)/clock_arrivals_clk_fit.txt \
-	  $(OPENROAD) scripts/clock_arrivals.tcl
-	python3 scripts/clock_compare.py $(REPORTS)/clock_arrivals_clk_fit.txt $(ECO_REPORTS)/clock_arrivals_clk_fit.txt \
-	  | tee $(ECO_REPORTS)/clock_trace_clk_fit.txt
-	python3 scripts/spef_coupling.py clock_trunk_fit_out $(RESULTS)/final.spef $(ECO_RESULTS)/final.spef \
-	  | tee -a $(ECO_REPORTS)/clock_trace_clk_fit.txt
-
-# Content keys of every stage of both releases, to show that a change leaves their stages as they are
+# Content key of every stage of the base make on its sources and build folder (make 1_2_stage_keys and
+# make 2_1_stage_keys give them for the releases), to show that a change leaves their stages as they are
 .PHONY: stage_keys
 stage_keys:
-	@$(foreach stage,$(STAGES) $(BACK_END_STAGES) handoff,echo "1.0 $(stage) $(KEY_$(stage))";)
-	@$(foreach stage,$(ECO_MANIFEST_STAGES),echo "1.1 $(stage) $(KEY_eco_$(stage))";)
+	@$(foreach stage,$(STAGES) $(BACK_END_STAGES) handoff,echo "$(stage) $(KEY_$(stage))";)

@@ -1,10 +1,11 @@
-# Five-lane derivative
+# Five-lane derivative: sources and flow copy
 #
 # The derivative is the 1.1 function at LANES 5 on its own outline. Its sources are a copy under
-# build/l5/src with the 1.1 patches and the patches in l5/ applied. Its flow runs the 1.0 scripts from
-# a copy under build/l5/flow with the patches in l5/flow/ applied and with settings that end with
-# l5/settings.tcl, and the checks from a copy under build/l5/scripts, which reads those settings. The
-# 1.0 scripts and their stage keys stay as they are.
+# build/l5/src with the 1.1 patches and the patches in l5/ applied. Its flow is a copy of the 1.0 scripts
+# under build/l5/flow with the patches in l5/flow/ applied and with settings that end with
+# l5/settings.tcl, and its checks a copy under build/l5/scripts, which reads those settings. Release 2.1
+# (mend/mend.mk) is laid out by this flow copy, and the grade starts from its patches. The rules that
+# built and signed off release 2.0 are in l5/layout.mk, which the Makefile does not include.
 
 L5_BUILD := build/l5
 L5_SRC := $(L5_BUILD)/src
@@ -20,10 +21,6 @@ L5_FLOW_PATCHES := $(sort $(wildcard l5/flow/*.patch))
 KEY_l5_source := $(call key,$(BASE_FILES) $(L5_PATCHES),l5 source)
 KEY_l5_scripts := $(call key,$(sort $(filter-out flow/cells,$(wildcard flow/*)) $(wildcard flow/cells/* scripts/*)) $(L5_SETTINGS) $(L5_FLOW_PATCHES),l5 flow and scripts)
 l5_stamp = $(L5_STAMPS)/$(1).$(KEY_l5_$(1))
-
-# the base make, run on the derivative's sources, scripts and build folder
-L5_MAKE := $(MAKE) --no-print-directory BUILD=$(L5_BUILD) FLOW_DIR=$(L5_FLOW) SCRIPTS_DIR=$(L5_SCRIPTS) LANES=$(L5_LANES) \
-  FLOW_THREADS=$(L5_THREADS) DESIGN_JSON=$(L5_SRC)/design.json
 
 .PHONY: l5_source l5_scripts
 
@@ -59,22 +56,3 @@ $(call l5_stamp,scripts):
 	@{ echo; cat $(L5_SETTINGS); } >> $(L5_FLOW)/settings.tcl
 	@rm -f $(L5_STAMPS)/scripts.*
 	@touch $@
-
-# Flow stages of the derivative: make l5_STAGE runs the base make's STAGE on the derivative.
-L5_TARGETS := $(STAGES) $(BACK_END_STAGES) $(addprefix redo_,$(STAGES) $(BACK_END_STAGES)) place route back_end \
-  handoff redo_handoff check_floorplan check_floorplan_fails targets
-.PHONY: $(addprefix l5_,$(L5_TARGETS))
-$(addprefix l5_,$(L5_TARGETS)): l5_%: $(call l5_stamp,source) $(call l5_stamp,scripts)
-	$(L5_MAKE) $*
-
-# Sign-off of the derivative: its hand-off views, the sign-off command in full with --record, and the
-# project's own checks on its database. The four-state and scan shift checks have testbenches of their
-# own at five lanes (l5/bench.mk).
-L5_OWN_CHECKS = $(subst scan_shift,l5_scan_shift,$(subst four_state,l5_four_state,$(OWN_CHECKS)))
-L5_CHECK_VARS := BUILD=$(L5_BUILD) LANES=$(L5_LANES) SIGNOFF_CONFIG=signoff/$(DESIGN)_l5.toml \
-  SYNTH_NETLIST=$(L5_BUILD)/results/1_synth.v RTL_DIR=$(L5_SRC)/rtl OCC_RTL_DIR=$(L5_SRC)/rtl \
-  SCAN_NETLIST=$(L5_BUILD)/results/final.v SCAN_DB=$(L5_BUILD)/results/3_4_scan_stitch.odb \
-  SCAN_REPORT=$(L5_BUILD)/reports/scan_chains.txt KIT_LIB_DIR=$(L5_BUILD)/kit HANDOFF_DIR=$(L5_BUILD)/handoff
-.PHONY: signoff_l5
-signoff_l5: l5_handoff
-	$(call release_signoff,signoff/$(DESIGN)_l5.toml,$(L5_BUILD)/checks,$(L5_OWN_CHECKS),$(L5_CHECK_VARS),Five-lane derivative)
