@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-.DEFAULT_GOAL := flow
+# With no target, make lays out release 1.2 through detailed placement (mend/mend.mk).
+.DEFAULT_GOAL := 1_2_flow
 
 DESIGN := band_aligner
 LANES ?= 4

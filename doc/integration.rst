@@ -15,8 +15,8 @@ Release 1.1 is release 1.0 with saturating LANE_ERRORS and SATURATIONS, made as 
 layout (specification, section "Engineering changes"). Ports, pins, outline, clock trees and the
 placement of every 1.0 cell are unchanged, so the abstract, the port timing and the test structures of
 this guide hold for both releases. The ECO adds 90 cells beside the two counters in bank control and
-routes 233 nets again. ``make eco_handoff`` writes the 1.1 views to ``build/eco/handoff/`` with their own
-manifest, in the same form as the 1.0 views below. The register change is described in the interface
+routes 233 nets again. ``make eco_handoff`` (at commit 8ab3618) writes the 1.1 views to
+``build/eco/handoff/`` with their own manifest, in the same form as the 1.0 views below. The register change is described in the interface
 description (sections "Bin lanes" and "Register map"). The figures of this guide are those of run 13
 (release 1.0). Run 14 gives release 1.1 the same worst setup and hold slack at sign-off.
 
@@ -446,7 +446,8 @@ latency" and "Test" hold as written, and so do the form of the hand-off constrai
 Hand-off views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff_l5`` writes the views to ``build/l5/handoff/`` with their own ``MANIFEST.txt``, under
+``make signoff_l5`` (at commit 8ab3618) writes the views to ``build/l5/handoff/`` with their own
+``MANIFEST.txt``, under
 the same file names and in the same form as the 1.0 views (section "Hand-off views"): the GDS, the LEF
 abstract, Liberty at SS, TT and FF, the netlist without and with the physical-only cells, the SPEF (one
 extraction under three corner names) and one SDC for each of func, shift and capture. The manifest of

@@ -359,7 +359,7 @@ count at all ones until rst_spec_n. The registers are ``error_events`` and ``sat
 control. Their increments are at most 2·LANES and LANES per clk_spec cycle, so both fit in four bits.
 PERIODS and RESTARTS still wrap, and nothing else changes.
 
-Logic. Bank control synthesized alone with the frozen synthesis script (``make eco_unit_cones``) has
+Logic. Bank control synthesized alone with the frozen synthesis script (``make eco_unit_cones`` at commit 8ab3618) has
 357 and 183 cells in the next-state cones of the two counters in 1.0, and 354 and 186 in 1.1. Synthesis
 folds the carry out into the adder and the saturation into the last gate of each bit, so a new build
 would hardly grow. The ECO cannot rebuild the 1.0 adders without removing about 540 placed cells, so it
@@ -463,9 +463,9 @@ four 128x64 accumulator macros in each lane, as in 1.0, and the FIFO macro. Ever
 group, register and limit of this specification holds, with the port widths that ``LANES`` sets. The
 derivative is a new layout on its own outline, not an ECO. Its RTL is the 1.1 RTL with
 ``LANES_DEFAULT`` set to 5 (``l5/lanes.patch`` after the 1.1 patches, in ``build/l5/src`` after ``make
-l5_source``), and ``make l5_<stage>`` runs the flow scripts on it with the outline below and with the
-derivative's flow patches in ``l5/flow/`` (section "Flow of the derivative"). Its sign-off
-limits are those of 1.0 with a ceiling of 288,388 cells, twice its first synthesis's 144,194 cells, a
+l5_source``), and the flow scripts run on it (``make l5_<stage>`` at commit 8ab3618, ``make
+2_1_<stage>`` for release 2.1) with the outline below and with the derivative's flow patches in
+``l5/flow/`` (section "Flow of the derivative"). Its sign-off limits are those of 1.0 with a ceiling of 288,388 cells, twice its first synthesis's 144,194 cells, a
 die area of at most 45,400 um², and an outline of 1.4 to 1.6 in height over width.
 
 Ports and pins
@@ -592,9 +592,9 @@ frames at LANES 4).
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The derivative's first synthesis (``make l5_synth``) holds 144,194 standard cells and 21 macros, and
+The derivative's first synthesis (``make l5_synth`` at commit 8ab3618) holds 144,194 standard cells and 21 macros, and
 the cell ceiling is twice that figure, as at LANES 4. The 1.1
-synthesis at LANES 4 (``make eco_synth``) gives 125,867 cells and 14,856.2 um² of cells, within 5 um² of
+synthesis at LANES 4 (``make eco_synth`` there) gives 125,867 cells and 14,856.2 um² of cells, within 5 um² of
 the frozen 1.0 synthesis, so the fifth lane with its four macros adds 18,327 cells. From synthesis to the
 routed layout 1.0 grew from about 126,000 cells to 134,527 (run 13), and the same growth gives the
 derivative about 154,000 placed cells, a little over half the ceiling.

@@ -54,7 +54,7 @@ R21_MAKE := $(MAKE) --no-print-directory BUILD=$(R21_BUILD) FLOW_DIR=$(L5_FLOW) 
   FLOW_THREADS=$(R21_THREADS) DESIGN_JSON=$(R21_SRC)/design.json
 
 # Flow stages: make 1_2_STAGE and make 2_1_STAGE run the base make's STAGE on the release.
-MEND_TARGETS := $(STAGES) $(BACK_END_STAGES) $(addprefix redo_,$(STAGES) $(BACK_END_STAGES)) place route back_end \
+MEND_TARGETS := flow $(STAGES) $(BACK_END_STAGES) $(addprefix redo_,$(STAGES) $(BACK_END_STAGES)) place route back_end \
   handoff redo_handoff check_floorplan check_floorplan_fails targets stage_keys
 .PHONY: $(addprefix 1_2_,$(MEND_TARGETS)) $(addprefix 2_1_,$(MEND_TARGETS))
 $(addprefix 1_2_,$(MEND_TARGETS)): 1_2_%: 1_2_source
