@@ -33,11 +33,11 @@ close, and its FP32 words read zero until the next start word (interface descrip
 "Register map" and "Resets"). Ports, pins, outline, registers, modes, constraints and the test protocol
 are those of 1.1 and 2.0, so the other sections of this guide hold for them as written. Each is a new
 layout by the flow of the release that it mends, so the figures below replace those of 1.1 and 2.0 where
-they differ. ``make signoff_1_2`` and ``make signoff_2_1`` write the hand-off views to
-``build/1_2/handoff/`` and ``build/2_1/handoff/``, each with its own manifest, in the form of section
-"Hand-off views".
+they differ. ``make signoff`` builds both and signs them off, and its chains ``make signoff_1_2`` and
+``make signoff_2_1`` write the hand-off views to ``build/1_2/handoff/`` and ``build/2_1/handoff/``, each
+with its own manifest, in the form of section "Hand-off views".
 
-.. table:: Layout figures of releases 1.2 and 2.1 (run 23, SS unless stated)
+.. table:: Layout figures of releases 1.2 and 2.1 (runs 23 and 25, SS unless stated)
 
    ================================  ===================================  ===================================
    Figure                            1.2                                  2.1
@@ -388,10 +388,10 @@ The clock controllers, root gates, pclk mux, test protocol and scan chains are d
 Sign-off
 --------
 
-Run 13 passes the sign-off command (``make signoff``) on its final database. The command passes 28
-checks, among them slack, electrical, clocks, crossings, DRC, LVS, routing, static IR drop, RTL and the
-gate-level bench, and frozen, antenna, rebuilt, levels, faults and record do not apply. The clock
-targets are met, and the sign-off pending list is empty.
+Run 13 passes the sign-off command on its final database (``make signoff_1_0`` at commit 8ab3618). The
+command passes 28 checks, among them slack, electrical, clocks, crossings, DRC, LVS, routing, static IR
+drop, RTL and the gate-level bench, and frozen, antenna, rebuilt, levels, faults and record do not
+apply. The clock targets are met, and the sign-off pending list is empty.
 
 .. table:: Timing at sign-off (run 13)
 
@@ -413,9 +413,9 @@ Five-lane derivative (release 2.0)
 
 Release 2.0 is the 1.1 function built at ``LANES`` 5 on its own outline (specification, section
 "Five-lane derivative"). It is a new layout, not an ECO, so a figure of the sections above holds for it
-only where this section says so. The figures of this section are those of run 19 (layout built at commit 86d5f54, signed off at 3f60a36),
-from its final database after the routed ECO, whose layout passes the full sign-off command (``make
-signoff_l5``).
+only where this section says so. The figures of this section are those of run 19 (layout built at
+commit 86d5f54, signed off at 3f60a36), from its final database after the routed ECO, whose layout
+passes the full sign-off command (``make signoff_l5`` at commit 8ab3618).
 
 .. table:: Release 2.0 against release 1.0
 
@@ -576,16 +576,16 @@ the 2% to hold at the block's cells, much less than for 1.0 (0.59% on VDD).
 Sign-off of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 19 passes the sign-off command on its final database (``make signoff_l5``, with ``--record``). The
-command passes 28 checks, and frozen, antenna, rebuilt, levels, faults and record do not apply. The
-derivative's own checks pass: the clock targets, the four-state check on the RTL and the netlist, the
-controller's capture pulses at zero delay and with routed delays, the power ratio (1.6%), the hand-off
-SDC check and scan shift through every chain of the final netlist (8 chains, 14,278 flops; in run 19
-run alone on the same build after the make, whose wiring of that check named the netlist from the
-wrong folder). Run 20 rebuilt the derivative from an empty build folder and passed the sign-off and
+Run 19 passes the sign-off command on its final database (``make signoff_l5`` at commit 8ab3618, with
+``--record``). The command passes 28 checks, and frozen, antenna, rebuilt, levels, faults and record do
+not apply. The derivative's own checks pass: the clock targets, the four-state check on the RTL and the
+netlist, the controller's capture pulses at zero delay and with routed delays, the power ratio (1.6%),
+the hand-off SDC check and scan shift through every chain of the final netlist (8 chains, 14,278 flops;
+in run 19 run alone on the same build after the make, whose wiring of that check named the netlist from
+the wrong folder). Run 20 rebuilt the derivative from an empty build folder and passed the sign-off and
 every one of these checks in one ``make signoff_l5``, with the same figures, and ``--release`` on that
-build. Its goals pass: die area 45,388 um²
-(at most 45,400), aspect 1.486 (1.4 to 1.6) and five bins per clk_spec cycle.
+build. Its goals pass: die area 45,388 um² (at most 45,400), aspect 1.486 (1.4 to 1.6) and five bins per
+clk_spec cycle.
 
 .. table:: Timing at sign-off of release 2.0 (run 19)
 

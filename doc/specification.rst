@@ -344,9 +344,10 @@ the skew budget of 80 ps covers the spread of the region wires and the macro lea
 Engineering changes
 -------------------
 
-The 1.0 RTL and flow scripts stay as they are, so that ``make`` rebuilds the 1.0 database. A later change
+The 1.0 RTL and flow scripts stay as they are, and the later releases are built from them. A later change
 is a patch to a copy of the sources, and each release has its own sign-off configuration with the same
-limits. Release 1.1 edits the 1.0 final database by script (``eco/``, sources under ``build/eco/src``).
+limits. Release 1.1 edits the 1.0 final database by script (``eco/``, sources under ``build/eco/src``;
+the ECO's make rules are in ``eco/layout.mk``, outside the build, and run at commit 8ab3618).
 Releases 1.2 and 2.1 are new layouts of their patched copies (``mend/``, sources under ``build/1_2/src``
 and ``build/2_1/src``).
 
@@ -451,7 +452,7 @@ load of the 20 ``N`` flops now depends on the frame-gate compare, and the solver
 netlists have no net for the new terms, and the derivative has no ECO flow, so each release is laid out
 again by the flow that made the release it mends: 1.2 by the 1.0 scripts as they are, 2.1 by the
 derivative's copy of the flow. Their thread counts are pinned at 7 and 8 (``mend/mend.mk``), and ``make
-signoff_1_2`` and ``make signoff_2_1`` build and sign them off. The tests of both faults are in the
+signoff`` builds and signs off both (``make signoff_1_2`` and ``make signoff_2_1`` one at a time). The tests of both faults are in the
 testbench patches ``mend/tb.patch`` and ``mend/tb_l5.patch``, and fail on releases 1.1 and 2.0.
 
 Five-lane derivative

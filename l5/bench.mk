@@ -1,4 +1,4 @@
-# Five-lane derivative: long and probe testbench runs
+# Five-lane derivative: long and probe testbench runs on the derivative's sources
 
 L5_CHECKS := $(L5_BUILD)/checks
 L5_BENCH := BENCH_SOURCE_DIR=$(L5_SRC) BENCH_JOBS=$(BENCH_JOBS)
@@ -50,44 +50,6 @@ l5_bench_probe_fails: $(call l5_stamp,source)
 	  fi; \
 	done
 	@echo "l5_bench_probe failed on counters that wrap, as it must"
-
-# Four-state reset check on the derivative's RTL and synthesized netlist. The script takes its testbench
-# and design file from the working folder, so it runs in a folder that links the derivative's bench and
-# macros beside the project's design file and scripts.
-L5_FOUR_STATE_ROOT := $(L5_CHECKS)/four_state_root
-L5_NETLIST := $(CURDIR)/$(L5_BUILD)/results/1_synth.v
-
-.PHONY: l5_four_state_root l5_four_state l5_four_state_fails
-
-l5_four_state_root: $(call l5_stamp,source)
-	@rm -rf $(L5_FOUR_STATE_ROOT) && mkdir -p $(L5_FOUR_STATE_ROOT)
-	@ln -s $(CURDIR)/design.json $(CURDIR)/scripts $(CURDIR)/flow $(CURDIR)/$(L5_SRC)/tb $(CURDIR)/$(L5_SRC)/macros \
-	  $(L5_FOUR_STATE_ROOT)/
-
-l5_four_state: l5_four_state_root
-	cd $(L5_FOUR_STATE_ROOT) && RTL_DIR=$(CURDIR)/$(L5_SRC)/rtl SYNTH_NETLIST=$(L5_NETLIST) \
-	  scripts/four_state.sh $(CURDIR)/$(L5_CHECKS)/four_state_l5
-
-# The RTL view must fail on the derivative's RTL with the trims of band 3 left without a reset.
-l5_four_state_fails: l5_four_state_root
-	python3 scripts/spoil_inputs.py trim_reset --rtl $(L5_SRC)/rtl --out $(L5_CHECKS)/spoiled/rtl_trim_reset
-	@if cd $(L5_FOUR_STATE_ROOT) && FOUR_STATE_VIEWS=rtl RTL_DIR=$(CURDIR)/$(L5_CHECKS)/spoiled/rtl_trim_reset \
-	    scripts/four_state.sh $(CURDIR)/$(L5_CHECKS)/spoiled/four_state; then \
-	  echo "l5_four_state passed trims without a reset"; exit 1; \
-	else \
-	  echo "l5_four_state failed on trims without a reset, as it must"; \
-	fi
-
-# Scan shift through every chain of the derivative's stitched netlist, with its own testbench, which has
-# the derivative's port widths, run in the same folder of links. A netlist given by SCAN_NETLIST (the
-# final netlist, under make signoff_l5) is named from the project's root, so it is passed on as an
-# absolute path: the check runs in the folder of links, where the relative name found no file.
-.PHONY: l5_scan_shift
-l5_scan_shift: l5_four_state_root
-	cd $(L5_FOUR_STATE_ROOT) && SCAN_DB=$(CURDIR)/$(L5_BUILD)/results/3_4_scan_stitch.odb \
-	  SCAN_REPORT=$(CURDIR)/$(L5_BUILD)/reports/scan_chains.txt CHECK_THREADS=$(CHECK_THREADS) \
-	  SCAN_NETLIST=$(if $(SCAN_NETLIST),$(abspath $(SCAN_NETLIST))) \
-	  scripts/scan_shift.sh $(CURDIR)/$(L5_CHECKS)/scan_shift
 
 # The probe run of reset_spec must fail on the derivative's RTL with the clk_spec root gate held open,
 # which no port of the sign-off bench shows, on its count of gated edges while idle.

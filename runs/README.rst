@@ -274,6 +274,16 @@ standard-cell area without macros, taps or fill.
      - 0 at sign-off
      - 1.0: 134,527; 1.1: 134,617; 2.0: 157,490
      - 1.0: 16,901 (sign-off)
+   * - `25-delivered-releases-one-make`_
+     - 32b063b
+     - Releases 1.2 and 2.1 rebuilt from an empty build and signed off in one ``make signoff``, every own check passed, databases equal to run 23's
+     - 1.2: +4.849; 2.1: +5.096 (sign-off)
+     - 0
+     - 1.2: +4.94; 2.1: +4.709 (sign-off, FF)
+     - 0
+     - 0 at sign-off
+     - 1.2: 135,614; 2.1: 157,946
+     - 1.2: 16,975.7; 2.1: 19,479.4
 
 .. _01-first-synthesis: 01-first-synthesis.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -298,3 +308,4 @@ standard-cell area without macros, taps or fill.
 .. _22-grade-first-pass: 22-grade-first-pass.rst
 .. _23-mend-releases: 23-mend-releases.rst
 .. _24-clock-targets-by-mode: 24-clock-targets-by-mode.rst
+.. _25-delivered-releases-one-make: 25-delivered-releases-one-make.rst
