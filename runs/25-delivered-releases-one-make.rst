@@ -175,4 +175,13 @@ passed in 2534 s. ``make ci`` took 2530 s, with these parts:
    ci_layout_2_1     2529 s
    ci_layout_1g25    2261 s
 
-On the CI service, CI passed for 8e4f1b9 in 1857 s.
+On the CI service, CI passed for 8e4f1b9 in 1857 s. After this record's commit (ebf7d8f, which moves
+only the rules of 2.0's four-state and scan shift checks out of the build), ``.ci/run`` on a clean clone
+with an empty HOME, on an otherwise idle machine, passed in 1896 s:
+
+.. code-block:: text
+
+   ci_bench          770 s
+   ci_layout_1_2     1529 s
+   ci_layout_2_1     1893 s
+   ci_layout_1g25    1671 s

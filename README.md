@@ -257,9 +257,9 @@ content of its inputs changes. `.ci/run` installs what CI needs and calls `make 
 are fixed in the Makefile, since detailed routing gives another result at another count: 1.2 at seven
 threads, and 2.1 and the grade at eight.
 
-On a clean clone of 8e4f1b9 with an empty HOME, `.ci/run` passed in 2534 s. It ran at the lowest
-priority beside run 25: `ci_bench` took 1043 s, and the layouts took 2026 s (1.2), 2529 s (2.1) and
-2261 s (grade). On the CI service, CI passed for 8e4f1b9 in 1857 s.
+On a clean clone of ebf7d8f with an empty HOME, on an otherwise idle machine, `.ci/run` passed in
+1896 s: `ci_bench` took 770 s, and the layouts took 1529 s (1.2), 1893 s (2.1) and 1671 s (grade). At
+8e4f1b9, which has the same make rules for CI, it passed in 1857 s on the CI service.
 
 In run 25, the two chains ran side by side on 15 cores and 47 GB. The stages took 3 h 56 min for 1.2
 and 5 h 13 min for 2.1, from synthesis to the hand-off views. The sign-off runs with their own checks
