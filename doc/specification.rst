@@ -452,8 +452,9 @@ load of the 20 ``N`` flops now depends on the frame-gate compare, and the solver
 netlists have no net for the new terms, and the derivative has no ECO flow, so each release is laid out
 again by the flow that made the release it mends: 1.2 by the 1.0 scripts as they are, 2.1 by the
 derivative's copy of the flow. Their thread counts are pinned at 7 and 8 (``mend/mend.mk``), and ``make
-signoff`` builds and signs off both (``make signoff_1_2`` and ``make signoff_2_1`` one at a time). The tests of both faults are in the
-testbench patches ``mend/tb.patch`` and ``mend/tb_l5.patch``, and fail on releases 1.1 and 2.0.
+signoff`` builds and signs off both (``make signoff_1_2`` and ``make signoff_2_1`` one at a time). The
+tests of both faults are in the testbench patches ``mend/tb.patch`` and ``mend/tb_l5.patch``, and fail
+on releases 1.1 and 2.0.
 
 Five-lane derivative
 --------------------

@@ -86,8 +86,7 @@ stated macro power, so they are estimates. In capture mode, clk_spec insertion i
 its functional figure and meets the 350 ps with 1.2 ps to spare. The tree stage's timing repair puts
 a BUFx2 on the clk_spec port net ahead of the controller's mode mux. That buffer adds 28.4 ps to the
 functional path only, and the 1.0 flow scripts, which 1.2 runs as they are, leave repair buffers on
-clock nets. In shift and capture, scan_clk reaches 2.1's pclk flops 70.2 ps later than 1.2's (262.3
-against 192.1 ps). The two paths were not compared. In both releases, the worst setup paths in the
+clock nets. In both releases, the worst setup paths in the
 sign-off report run from the lanes' input data registers into the product registers. Both releases
 sign off at the flow's own margin of about 5 ps.
 
@@ -101,10 +100,6 @@ What the sign-off command reports as left out, and so not checked here:
   rtl, 1,014 of 42,497 compare points (1.2) and 1,463 of 46,491 (2.1) rest on 20,000 random cycles,
   which is not a proof.
 - Crossings inside the FIFO macro were not seen, and the shift mode was not searched.
-- One mutant of 2.1 survives the sign-off bench: `u_root_gate_spec.enable_latched` stuck at 1, which
-  holds the clk_spec root gate open. The probe bench sees it on the 2.0 sources
-  (`make l5_bench_probe_gate_fails`), and it has not been run on the 2.1 sources. The 1.2 draw catches
-  30 of 30.
 
 ## Five-lane release 2.1
 
@@ -192,8 +187,10 @@ Open:
 - `signoff run --release` has not run on 1.2 or 2.1.
 - Capture-mode clk_spec insertion in 1.2 is 348.8 ps of its 350 ps. The repair buffer on the clk_spec
   port net costs the functional path 28.4 ps (section "Targets and results").
-- One mutant of 2.1 survives the sign-off bench: the clk_spec root gate held open. The probe bench that
-  sees it runs on the 2.0 sources and has not been run on the 2.1 sources.
+- One mutant of 2.1 survives the sign-off bench (29 of 30 caught; 1.2 catches 30 of 30):
+  `u_root_gate_spec.enable_latched` stuck at 1, which holds the clk_spec root gate open. The probe
+  bench sees it on the 2.0 sources (`make l5_bench_probe_gate_fails`) and has not been run on the 2.1
+  sources.
 - Some bench runs are too long for the sign-off bench. These are `make bench_long` and `make
   bench_probe`, and the 1.1 and 2.0 probe runs. They run on the sources of 1.0, 1.1 and 2.0. On the
   sources of 1.2 and 2.1, only the tests of the mend run beyond the sign-off bench (`make mend_bench`).
@@ -201,8 +198,8 @@ Open:
   `build/flow`. These are `make flow`, `make back_end`, `make handoff`, the own checks, `make
   stage_keys` and `make clock_pictures`. The release chains run the same rules with their own
   variables. No make target signs off 1.0.
-- scan_clk reaches the pclk flops of 2.1 at 262.3 ps and those of 1.2 at 192.1 ps. The two paths were
-  not compared.
+- In shift and capture, scan_clk reaches the pclk flops of 2.1 at 262.3 ps and those of 1.2 at 192.1
+  ps, 70.2 ps apart. The two paths were not compared.
 
 Open, none of them a sign-off item:
 
